@@ -1,0 +1,320 @@
+Loviisa-KB specification and plan
+=================================
+
+Loviisa-KB is the key builder of one ingress classifier pipeline of an
+8 Tb/s switch. Every core clock cycle it takes one parsed header vector from
+the parser on its west edge, hands the same vector to eight tiles, and sends
+the keys of all tiles to the TCAM array beyond its east edge. A tile has
+``LANES`` lookup lanes, so a packet gets ``8 x LANES`` ternary keys (16 at the
+planned ``LANES`` = 2). All tables are flip-flops with word parity, reached
+through a request/acknowledge register port on the south edge that runs on
+its own clock. The block is built in ASAP7 and signed off at the SS corner
+(0.63 V, 100 C) at 1.49 GHz.
+
+What is seen at the ports and registers is given in the Loviisa-KB interface
+document. This document gives the function, the pipeline, clocks and
+resets, the floorplan of both levels, the power grid, and the sizes and
+margins derived from the requirements.
+
+Function
+--------
+
+Each cycle every tile receives the same header vector: forty 16-bit
+containers, a 6-bit packet class, a 6-bit ingress port and a valid bit.
+There is no back-pressure, so a header can arrive in every cycle.
+
+Each lane of a tile looks up the packet class in its 64-entry
+class-to-profile map, which gives a profile number and an enable. The
+profile number selects one of 16 profile entries. A profile names up to
+eight fields, each a container and a nibble mask, and says whether the key
+has one or two segments. The lane's field crossbar fills eight 16-bit key
+slots from the containers that the profile selects.
+
+Two lookups are shared by the lanes of a tile. The range unit takes one
+field, chosen per tile by its catalogue ID, masks it, and compares it with 16
+programmable inclusive ranges, which gives a 16-bit hit vector. The port
+class table maps the 6-bit ingress port to an 8-bit port class.
+
+The segmenter packs the profile number, four profile bits, the port class,
+the range hits and the eight slots into a 160-bit key, and sends it as two
+80-bit segments, each with a 4-bit chaining tag. Segment 0 carries the
+metadata and slots 0 to 2, and segment 1 carries slots 3 to 7, so a
+one-segment profile keeps its profile number, port class and range hits and
+can use slots 0 to 2 only. The write path refuses a one-segment profile that
+names a field in slots 3 to 7.
+
+Software writes a profile as eight field IDs from a fixed catalogue. The
+write path expands each ID through a small ROM into a container select and a
+nibble mask. A profile is wider than the 32-bit data word, so it is staged
+in two registers and committed whole, and a lookup never sees half an entry.
+
+Every table word carries odd parity, checked on every read. A parity error
+in a lane's class map or profile drops that lane's key, and one in the shared
+range or port class tables drops the keys of every lane of the tile. Each
+sets a sticky status bit. A control bit forces wrong parity on writes, so
+that the checkers can be exercised, as "A Design Guide for Built-In-Test
+(BIT)", Section 5, recommends for memories.
+
+Throughput and line rate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One pipeline carries 1.0 Tb/s. A minimum frame of 64 bytes takes 84 bytes
+on the wire with preamble and inter-frame gap, which is 672 bits, so the
+packet rate is 1.0e12 / 672 = 1.488e9 packets per second. One header a cycle
+therefore needs 1.49 GHz, a period of 671 ps. Each lane produces one key in
+every cycle.
+
+Pipeline
+--------
+
+Latency is counted in register stages from the header pins to the key pins.
+The limit is 9, and the design uses 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - level
+     - work
+   * - T1
+     - top
+     - header capture at the west edge
+   * - T2
+     - top
+     - one copy of the header for each tile, beside the tile's row
+   * - S1
+     - tile
+     - header capture at the tile's west edge
+   * - S2
+     - tile
+     - class map read (64:1) for each lane, port class read (64:1), range
+       field select (40:1)
+   * - S3
+     - tile
+     - profile read (16:1) for each lane, 16 range compares, parity of the
+       S2 reads
+   * - S4
+     - tile
+     - field crossbar (8 slots of 16 bits, 40:1) for each lane, profile
+       parity
+   * - S5
+     - tile
+     - nibble masks, segmenter, valid and error resolution, key register at
+       the east edge
+   * - T3
+     - top
+     - key output register at the east edge
+
+The containers are delayed from S1 to S3 inside the tile so that they meet
+the profile's container selects at S4. Tile inputs and outputs are
+registered, so no combinational path crosses a partition boundary. The
+ninth stage is kept in reserve.
+
+Lane clock gates
+~~~~~~~~~~~~~~~~
+
+The S2 to S5 registers of each lane sit behind the lane's own clock gate.
+The gate is open while the tile's local reset is asserted, while a header
+enters an enabled lane, and while any valid bit of the lane from S2 to S5 is
+set. A reset therefore reaches every gated register, and a disabled lane
+drains in four cycles and clears its last key valid. The lane enable acts
+only on the valid bit entering S2.
+
+The shared lookup registers (the container copies, port class, range value,
+hits and error flags) sit behind one more gate, which is open whenever any
+lane's gate is open. A packet of a lane that has just been disabled still
+gets its own shared results as it drains. A lookup-valid bit travels with the
+shared results, and shared parity is counted only where it is set, so a
+stale word held in a stopped register never sets a status bit.
+
+Table words are written through clock gates as well, one for each word, so
+the tables draw no clock power between writes.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 671 ps
+     - header and key pipelines, tables, tile register port, top register
+       decode
+   * - ``reg_clk``
+     - 4.0 ns
+     - register front end of the top, asynchronous to ``clk``
+   * - shift
+     - 5.0 ns
+     - both clock ports in scan shift mode
+
+Only the top has two clocks. The register front end captures a request on
+``reg_clk`` and holds its address and data. A four-phase handshake through a
+two-stage synchronizer carries the request into ``clk``, and the acknowledge
+returns the same way, with the core's read data register held stable while
+the acknowledge is high. The core side decodes ``cfg_addr[15:12]`` and runs a
+registered request/acknowledge bus to the tiles, with one register stage for
+each tile in each direction, so the bus crosses the die in steps of one
+cycle.
+
+Each reset pin feeds only its own domain's synchronizer, and every
+flip-flop is reset synchronously, because ASAP7 has no scan flip-flop with an
+asynchronous reset. The tiles receive the synchronized core reset through
+one register each and register it again locally. The core-side register
+logic uses a copy delayed by three more cycles, so it never sends a request
+to a tile that is still in reset. The register front end sees the core reset
+through a synchronizer of its own and captures no request while it is
+asserted. A request in flight across a core reset is completed after it, as
+the interface document describes. Table words and the core's read data
+register are not reset.
+
+The minimum reset lengths follow from these paths. The core reset must
+reach every tile register (two synchronizer stages, the tile's distribution
+register and its local register, and one edge to clear the pipeline valid
+bits: 5 cycles, 8 with margin) and must be seen by the front end (one core
+cycle and three ``reg_clk`` edges). The core reset therefore lasts at least
+24 ns, which is 36 core cycles and 6 ``reg_clk`` cycles. The register reset
+lasts at least 16 ns (4 ``reg_clk`` cycles), long enough for the core side
+to finish the handshake of an abandoned transfer.
+
+Test
+----
+
+The design has full scan, with chains of at most 400 flip-flops, each of one
+clock domain, and no chain crosses a tile boundary. Chains are stitched by
+location after a first global placement, and each has its own ``scan_in`` and
+``scan_out`` bit at the top. Clock gates take ``scan_en`` on their test
+enable. The scan ports stand in the RTL, so that the tile's LEF and RTL agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flip-flops (plan)
+     - chains
+   * - tile
+     - about 7,800
+     - 20
+   * - top, ``clk``
+     - about 8,700
+     - 23
+   * - top, ``reg_clk``
+     - under 400
+     - 1
+   * - total
+     -
+     - 184
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is sized from its scan netlist. With 7,800 scan flip-flops at
+0.36 um2 and the other 28,000 cells at about 0.10 um2, the scan netlist is
+about 5,700 um2. Placement, the clock tree and repair add 8 to 24 %, and the
+crossbar is limited by wiring, so the tile is planned at 60 % utilization:
+5,700 x 1.15 / 0.6 = 10,900 um2. At an aspect ratio of 1.25 this is about
+93 um wide and 117 um tall. The trial placement sets the final figure.
+
+The header and register inputs are on the west long edge and the keys on
+the east long edge. The clock, reset and scan pins are on the south short
+edge. The header registers sit along the west edge and the key registers
+along the east edge. The lanes take the north and south halves, with the
+shared range unit and port class table between them.
+
+The tile routes on M1 to M6. The top keeps a third of the tile's M6 tracks
+for the buses that pass over the tile. A tile 117 um tall has 117 / 0.064 =
+1,828 horizontal M6 tracks, so 609 are kept, in three horizontal bands of a
+ninth of the tile's height each (13 um), centred at a sixth, a half and five
+sixths of the height. The tile's abstract shows the bands open, and the
+tile's M6 supply straps stay outside them. After the router's derating about
+457 of the kept tracks are usable.
+
+Top
+~~~
+
+The top places the eight tiles in two columns of four, with their header
+edges facing west and 12 um channels between them. The tile array is
+2 x 93 + 12 = 198 um wide and 4 x 117 + 3 x 12 = 504 um tall. A west strip of
+90 um holds the T1 registers by the header pins and all eight T2 banks, each
+beside its tile's row, and carries the vertical header distribution. An
+east strip of 93 um holds the T3 key registers by the key pins. A south strip
+of 30 um holds the register front end and the reset synchronizers. The die
+is then about 381 um wide and 534 um tall, 1.40 times as tall as wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - route
+   * - header, west column
+     - from the row's T2 bank straight into the tile's west edge
+   * - header, east column
+     - from the row's T2 bank across the row's west tile, about 450 bits in
+       its free M6 bands and the rest in the horizontal channel beside it,
+       then short jogs in the central channel to the pins
+   * - keys, west column
+     - from the central channel across the east tile of the same row in its
+       free M6 bands, to T3
+   * - register bus
+     - from the south strip up the west strip, crossing to the east column
+       like the header
+
+At ``LANES`` = 2 a west tile's keys are 2 x 2 x 85 = 340 bits, within the
+457 usable tracks of the east tile's bands. At ``LANES`` = 3 they would be 510,
+and about 100 of them would go through the horizontal channels above and
+below the east tile.
+
+Clock tree across the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T2 and S1, and S5 and T3, are one clock-to-output apart. The tile's clock pin
+is therefore driven early by the tile's own insertion delay, so that the
+registers on both sides of each boundary are clocked within about 15 ps of
+each other at the slow and fast corners. Where this cannot be held, the hold
+margin comes from wire between T2 and the tile edge, and those cells count in
+the top's share. The flat timing run checks the boundary.
+
+Power
+-----
+
+Both supplies come only from a bump array at 50 um pitch over the whole
+outline, with VDD and VSS in a checkerboard. The top's grid runs M7 straps
+(vertical, also over the tiles, dropping to the tiles' M6 straps), and M8 and
+M9, which carry power only. The bumps land on M9. The tile's grid is M1 and
+M2 rails with M5 and M6 straps, fed from above over its M6 pins.
+
+Static IR drop is linear in current, so the limit of 3 % at 1.25 times the
+peak workload's power is 3 / 1.25 = 2.4 % at the workload's own power, which
+is 15.1 mV of 0.63 V. The drops of the two levels add, so the budget is
+split as 1.8 % (11.3 mV) for the top, from the bumps to the tile pins and
+the top's own cells, and 0.6 % (3.8 mV) for the tile, from its pins to its
+cells. The peak workload is back-to-back minimum frames with random header
+contents and every lane on a two-segment profile.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - tile cells
+     - about 36,000 (about 7,800 flip-flops) at ``LANES`` = 2
+   * - tile die
+     - about 93 um x 117 um
+   * - top's own cells
+     - about 27,000 (T1 653, T2 8 x 653, T3 2,720 flip-flops, register front
+       end and decode)
+   * - top pins
+     - about 3,830 at ``LANES`` = 2
+   * - top die
+     - about 381 um x 534 um
+
+``LANES`` is set at trial synthesis to the value whose total of eight tiles
+and the top's own cells comes nearest 315,000.
