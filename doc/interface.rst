@@ -7,7 +7,8 @@ west edge and sends the keys of eight tiles, ``LANES`` lanes each, to the TCAM
 array on its east edge. Software reaches the tables through a
 request/acknowledge register port on the south edge that runs on its own
 clock. This document gives what is seen at the ports of ``kb_top`` and of one
-``kb_tile``, fully enough to verify from. The figures assume ``LANES`` = 2.
+``kb_tile``, fully enough to verify from. The widths assume ``LANES`` = 3, the value set at
+trial synthesis.
 
 Clocks and resets
 -----------------
@@ -260,8 +261,10 @@ keeps ``cfg_req`` high until it samples ``cfg_ack`` high. At the edge that
 ends the ``cfg_ack`` cycle the port captures nothing, and from the next edge
 it is idle again, so the requester may present the next transfer right
 after it has seen the acknowledge. ``cfg_rdata`` is valid only while
-``cfg_ack`` is high, and is zero for a write. A transfer takes about 8 to 12
-``reg_clk`` cycles. The inputs and outputs are constrained with 1.6 ns each
+``cfg_ack`` is high, is zero for a write, and is zero while ``cfg_ack`` is
+low. A transfer takes 5 to 7 ``reg_clk`` cycles from the capturing edge to
+``cfg_ack``, and the port can capture the next one about 10 cycles after
+the previous capture. The inputs and outputs are constrained with 1.6 ns each
 way.
 
 Every address gives an acknowledge. An address that no register occupies
@@ -292,6 +295,10 @@ edge, performed at the 2nd, and the answer is registered at the 3rd), with
 ``cfg_rdata`` valid in that cycle and zero otherwise. ``kb_top`` has at most
 one request outstanding. A tile in reset ignores requests and gives no
 acknowledge.
+
+The tile's key outputs follow the same rules as the top's, one cycle
+earlier: ``key_data`` and ``key_tag`` of a segment are zero whenever its
+``key_valid`` is low, in reset too.
 
 Registers of a tile
 ~~~~~~~~~~~~~~~~~~~
@@ -435,8 +442,9 @@ the staged profile. The commit writes the whole entry in one cycle, so a
 lookup sees either the old or the new entry, never a mix. It writes nothing
 and sets a status bit when
 
-* either staging flag is clear, or the lane is ``LANES`` or more (STATUS bit 12),
-* or the profile has one segment and a field ID in slots 3 to 7 is not 0
+* either staging flag is clear, or the lane is ``LANES`` or more (STATUS bit 12
+  alone),
+* or else the profile has one segment and a field ID in slots 3 to 7 is not 0
   (STATUS bit 13).
 
 In every case both flags are cleared. Each field ID is expanded through the
@@ -494,8 +502,8 @@ parity bit hold an odd number of ones. The bits that parity covers are those
 listed for the word above: 5 for a class map word, 32 for a range word, 8 for
 a port class word and 86 for a profile entry (the 48 select bits, the 32 mask
 bits, the segment flag, the chain ID and the key type). A register read of a
-table word returns the stored parity bit in bit 31 (bit 31 of a range word
-is its data, so a range read does not show it).
+table word returns the stored parity bit in bit 31. A range word and word 2
+of a profile use bit 31 for data, so their reads do not show it.
 
 Tables are not reset. Before software enables the first lane of a tile it
 must write all 16 range words, all 64 port class words, all 64 class map
@@ -586,7 +594,9 @@ if it had come just before the reset:
 * a COMMIT may or may not have written its entry, because the reset clears
   the staging flags. Software must stage and commit the profile again.
 
-A read in flight returns the value from before or after the reset.
+A read in flight returns the value from before or after the reset. A
+broadcast write follows the same rule, decided by ``cfg_addr[11:0]``, and a
+write to the top's SCRATCH register is discarded.
 
 The front end sees the core reset through a synchronizer, at most 4
 ``reg_clk`` edges after ``rst_n`` falls. A request captured before then is in

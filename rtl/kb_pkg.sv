@@ -2,7 +2,7 @@
 package kb_pkg;
 
   // lanes a tile, set at trial synthesis
-  localparam int LANES = 2;
+  localparam int LANES = 3;
 
   localparam int TILES = 8;
   localparam int CONTAINERS = 40;
@@ -24,8 +24,8 @@ package kb_pkg;
   localparam int SEGMENTS = 2;
 
   // scan chains, counted at trial synthesis
-  localparam int TILE_CHAINS = 20;
-  localparam int TOP_CORE_CHAINS = 23;
+  localparam int TILE_CHAINS = 26;
+  localparam int TOP_CORE_CHAINS = 28;
   localparam int TOP_REG_CHAINS = 1;
   localparam int CHAINS = TILES * TILE_CHAINS + TOP_CORE_CHAINS + TOP_REG_CHAINS;
 

@@ -1,0 +1,64 @@
+{
+  "top": "kb_tile",
+  "files": [
+    "rtl/kb_pkg.sv",
+    "rtl/kb_clock_gate.sv",
+    "rtl/kb_slot_mux.sv",
+    "rtl/kb_lane.sv",
+    "rtl/kb_shared_lookup.sv",
+    "rtl/kb_tile_regs.sv",
+    "rtl/kb_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.671,
+      "target_ns": 0.671
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kb_tb",
+    "files": [
+      "rtl/kb_sync.sv",
+      "rtl/kb_hdr_broadcast.sv",
+      "rtl/kb_key_out.sv",
+      "rtl/kb_reg_front.sv",
+      "rtl/kb_core_regs.sv",
+      "rtl/kb_tile_bus.sv",
+      "rtl/kb_top.sv",
+      "model/kb_model_pkg.sv",
+      "tb/kb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_tile0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/kb_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/kb_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_key_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
