@@ -20,3 +20,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# The tile's ports are registered on both sides of the boundary, in the top's
+# T2 and T3 banks beside the tile edge. Each side gets 60 % of the period.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,130 @@
+# Loviisa-KB build: synthesis, scan, floorplan and placement of each level
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+THREADS ?= 4
+LANES ?= $(shell sed -n "s/.*localparam int LANES = \([0-9]*\);.*/\1/p" rtl/kb_pkg.sv)
+BUILD := build
+
+include tools/tools.mk
+
+# ASAP7 views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST := RVT LVT SLVT
+lib_files = $(foreach vt,$(VT_LIST),\
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SS := $(call lib_files,SS)
+LIBS_FF := $(call lib_files,FF)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# The platform's weakest cells stay out, and so do flops and latches without
+# a scan twin. Synthesis also leaves the scan flops, which the floorplan swaps in.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+export PLATFORM_DIR LIBS_SS LIBS_FF TECH_LEF CELL_LEFS DONT_USE THREADS
+
+# Levels; each design file lists its own RTL
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+kb_tile_RTL := $(call design_files,kb_tile)
+kb_tile_SDC := constraints/kb_tile.func.sdc
+kb_tile_VIEW_SDC := constraints/kb_tile.func.sdc
+
+# $(call stamp,FILES,WORDS) rewrites the target only when the contents of
+# FILES or the WORDS change, so that a stage reruns on content, not dates.
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo "$(2)"; } > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call timed,LEVEL,STAGE,COMMAND) runs a stage into its log and notes its time
+timed = @mkdir -p $(BUILD)/$(1)/logs; echo "$(1): $(2)"; start=$$SECONDS; \
+  $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+  echo "$(2) $$((SECONDS - start)) s" >> $(BUILD)/$(1)/logs/times.txt
+
+layout_env = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow/$(1) SDC_FILE=$($(1)_SDC)
+
+# Synthesis, floorplan with scan swap, placement with scan stitching, abstract
+define level_rules
+$(BUILD)/$(1)/synth.inputs: FORCE
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_SCRIPT),$$(SYNTH) $$(LANES) $$(LIBS_SS) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	$$(call timed,$(1),synth,$$(call synth_env,$(1),$(BUILD)/$(1)/synth,$$(LANES)) $$(SYNTH_RUN))
+	cp $(BUILD)/$(1)/synth/synth.v $$@
+
+$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.v FORCE
+	$$(call stamp,$$< $$($(1)_SDC) flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl,$$(PNR) $$(DONT_USE))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
+	$$(call timed,$(1),floorplan,$$(call layout_env,$(1)) $$(PNR_RUN) flow/lib/floorplan.tcl)
+
+$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call stamp,$$< $$($(1)_SDC) flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/lib/report.tcl $$(PNR_HOOKS)/place_reports.tcl flow/$(1)/setup.tcl,$$(PNR) $$(DONT_USE))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
+	$$(call timed,$(1),place,$$(call layout_env,$(1)) $$(PNR_RUN) flow/lib/place.tcl)
+
+$(BUILD)/$(1)/abstract.inputs: $(BUILD)/$(1)/place.odb FORCE
+	$$(call stamp,$$< $$($(1)_VIEW_SDC) flow/lib/common.tcl flow/lib/abstract.tcl flow/$(1)/setup.tcl flow/$(1)/abstract.tcl,$$(PNR))
+
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract.inputs
+	$$(call timed,$(1),abstract_ss,$$(call layout_env,$(1)) CORNER=SS VIEW_SDC=$$($(1)_VIEW_SDC) $$(PNR_RUN) flow/lib/abstract.tcl)
+	$$(call timed,$(1),abstract_ff,$$(call layout_env,$(1)) CORNER=FF VIEW_SDC=$$($(1)_VIEW_SDC) $$(PNR_RUN) flow/lib/abstract.tcl)
+
+$(BUILD)/$(1)/reports/placed.png: $(BUILD)/$(1)/place.odb flow/lib/picture.tcl
+	$$(call timed,$(1),picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE_PNG=$$@ openroad -exit -no_init -no_splash flow/lib/picture.tcl)
+endef
+
+# $(call synth_env,LEVEL,FOLDER,LANES)
+synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) \
+  SYNTH_PARAMETERS="LANES=$(3)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+
+$(eval $(call level_rules,kb_tile))
+
+# Tile targets
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-picture tile tile-counts
+tile-synth: $(BUILD)/kb_tile/synth.v
+tile-floorplan: $(BUILD)/kb_tile/floorplan.odb
+tile-place: $(BUILD)/kb_tile/place.odb
+tile-abstract: $(BUILD)/kb_tile/abstract/kb_tile.lef
+tile-picture: $(BUILD)/kb_tile/reports/placed.png
+tile: tile-abstract tile-picture
+
+# Tile size against the lane count, one synthesis each
+COUNT_LANES := 1 2 3
+tile-counts: $(foreach lanes,$(COUNT_LANES),$(BUILD)/synth_kb_tile_lanes$(lanes)/synth.v)
+	@mkdir -p $(BUILD)/synth_counts
+	python3 scripts/cell_counts.py $(foreach lanes,$(COUNT_LANES),$(lanes)=$(BUILD)/synth_kb_tile_lanes$(lanes)/synth.v) \
+	  | tee $(BUILD)/synth_counts/kb_tile.txt
+
+$(BUILD)/synth_kb_tile_lanes%/synth.inputs: FORCE
+	$(call stamp,$(kb_tile_RTL) $(kb_tile_SDC) $(SYNTH_SCRIPT),$(SYNTH) $* $(LIBS_SS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(BUILD)/synth_kb_tile_lanes%/synth.v: $(BUILD)/synth_kb_tile_lanes%/synth.inputs
+	$(call timed,synth_kb_tile_lanes$*,synth,$(call synth_env,kb_tile,$(@D),$*) $(SYNTH_RUN))
+
+.PRECIOUS: $(BUILD)/synth_kb_tile_lanes%/synth.inputs
+.PHONY: help clean-tile FORCE
+FORCE:
+
+clean-tile:
+	rm -rf $(BUILD)/kb_tile/*.inputs $(BUILD)/kb_tile/*.odb $(BUILD)/kb_tile/*.def
+
+help:
+	@echo "make tile-synth      synthesize kb_tile (build/kb_tile/synth.v)"
+	@echo "make tile-floorplan  die, pins, M6 bands, taps, grid and scan flops"
+	@echo "make tile-place      placement with scan chains and placement reports"
+	@echo "make tile-abstract   LEF and SS/FF Liberty views of the placed tile"
+	@echo "make tile-picture    picture of the placed tile"
+	@echo "make tile            all of the above"
+	@echo "make tile-counts     cell and flop counts at LANES = $(COUNT_LANES)"
+	@echo "Variables: THREADS=$(THREADS) LANES=$(LANES); tools/README.rst names the tools"

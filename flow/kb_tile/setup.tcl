@@ -1,0 +1,23 @@
+# kb_tile settings
+
+# Outline: the scan netlist grows by 15% in layout and fills 60% of the core
+set utilization 0.60
+set growth 1.15
+set aspect 1.25
+set core_space 1.08
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Three horizontal M6 bands, each a ninth of the height, are left to the top
+set band_layer M6
+set band_height_share [expr {1.0 / 9}]
+set band_centre_shares [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]]
+
+# Scan
+set scan_chains [package_value TILE_CHAINS]
+set scan_chain_limit 400
+
+# Placement
+set place_density 0.62

@@ -1,0 +1,33 @@
+# Abstract of a placed level for the level above: LEF, and a Liberty model
+# of one corner (CORNER), each corner in a session of its own
+
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $::env(CORNER)
+set views $build/abstract
+file mkdir $views
+
+read_views $corner
+open_stage place
+
+# The model must not carry the boundary's driving cells in its arcs, so the
+# constraints are read without set_driving_cell.
+set sdc_in [open $::env(VIEW_SDC)]
+set sdc_out [open $views/views.sdc w]
+foreach line [split [read $sdc_in] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+        puts $sdc_out $line
+    }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $views/views.sdc
+
+set_wire_values
+estimate_parasitics -placement
+write_timing_model -library_name ${block_name}_[string tolower $corner] -cell_name $block_name \
+    $views/${block_name}_[string tolower $corner].lib
+
+if {$corner eq "SS"} {
+    source $flow/abstract.tcl
+}
