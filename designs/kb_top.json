@@ -13,6 +13,7 @@
     "rtl/kb_key_out.sv",
     "rtl/kb_reg_front.sv",
     "rtl/kb_core_regs.sv",
+    "rtl/kb_bus_relay.sv",
     "rtl/kb_tile_bus.sv",
     "rtl/kb_top.sv"
   ],

@@ -28,7 +28,7 @@ module kb_core_regs
   output logic [TILE_ADDR_BITS-1:0]           bus_addr,
   output logic [CFG_DATA_BITS-1:0]            bus_wdata,
   input  logic [TILES-1:0]                    bus_ack,
-  input  logic [TILES-1:0][CFG_DATA_BITS-1:0] bus_rdata
+  input  logic [CFG_DATA_BITS-1:0]            bus_rdata
 );
 
   localparam logic [CFG_DATA_BITS-1:0] ID_VALUE = 32'h4B42_0100 + CFG_DATA_BITS'(LANES);
@@ -98,14 +98,10 @@ module kb_core_regs
     end
   end
 
-  // answers, zero from every tile but the one read
+  // answers, merged by the relay
   assign answered = (pending & ~bus_ack) == '0;
 
-  always_comb begin
-    tile_read = '0;
-    for (int t = 0; t < TILES; t++)
-      tile_read = tile_read | bus_rdata[t];
-  end
+  assign tile_read = bus_rdata;
 
   // command fields, copied once the request is seen
   assign start = request_seen && !core_busy;

@@ -26,7 +26,18 @@ module kb_key_out
       always_ff @(posedge clk) begin
         key_valid[K] <= tile_key_valid[t][s];
         key_data[K*SEGMENT_BITS +: SEGMENT_BITS] <= tile_key_data[t][s*SEGMENT_BITS +: SEGMENT_BITS];
-        key_tag[K*TAG_BITS +: TAG_BITS] <= tile_key_tag[t][s*TAG_BITS +: TAG_BITS];
+        key_tag[K*TAG_BITS+3] <= tile_key_tag[t][s*TAG_BITS+3];
+        key_tag[K*TAG_BITS+2] <= tile_key_tag[t][s*TAG_BITS+2];
+        key_tag[K*TAG_BITS] <= tile_key_tag[t][s*TAG_BITS];
+      end
+
+      // The segment bit of a tag is the segment's own number
+      if (s % SEGMENTS == 0) begin : g_first
+        assign key_tag[K*TAG_BITS+1] = 1'b0;
+      end else begin : g_second
+        always_ff @(posedge clk) begin
+          key_tag[K*TAG_BITS+1] <= tile_key_tag[t][s*TAG_BITS+1];
+        end
       end
 
     end

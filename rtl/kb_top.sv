@@ -67,7 +67,14 @@ module kb_top
   logic [TILE_ADDR_BITS-1:0]                  bus_addr;
   logic [CFG_DATA_BITS-1:0]                   bus_wdata;
   logic [TILES-1:0]                           bus_ack;
-  logic [TILES-1:0][CFG_DATA_BITS-1:0]        bus_rdata;
+  logic [CFG_DATA_BITS-1:0]                   bus_rdata;
+  logic [TILES-1:0]                           relay_req;
+  logic [TILES-1:0]                           relay_read;
+  logic                                       relay_write;
+  logic [TILE_ADDR_BITS-1:0]                  relay_addr;
+  logic [CFG_DATA_BITS-1:0]                   relay_wdata;
+  logic [TILES-1:0]                           relay_ack;
+  logic [TILES-1:0][CFG_DATA_BITS-1:0]        relay_rdata;
 
   logic [TILES-1:0]                           tile_cfg_req;
   logic [TILES-1:0]                           tile_cfg_write;
@@ -180,17 +187,38 @@ module kb_top
     .bus_rdata  (bus_rdata)
   );
 
+  // The south strip is over 500 um from the top row, so the bus takes one
+  // more register stage halfway up the west strip.
+  kb_bus_relay u_bus_relay (
+    .clk       (clk),
+    .reset_n   (regs_reset_n),
+    .core_req  (bus_req),
+    .core_read (bus_read),
+    .core_write(bus_write),
+    .core_addr (bus_addr),
+    .core_wdata(bus_wdata),
+    .core_ack  (bus_ack),
+    .core_rdata(bus_rdata),
+    .bus_req   (relay_req),
+    .bus_read  (relay_read),
+    .bus_write (relay_write),
+    .bus_addr  (relay_addr),
+    .bus_wdata (relay_wdata),
+    .bus_ack   (relay_ack),
+    .bus_rdata (relay_rdata)
+  );
+
   for (genvar t = 0; t < TILES; t++) begin : g_bus
     kb_tile_bus u_tile_bus (
       .clk       (clk),
       .reset_n   (regs_reset_n),
-      .core_req  (bus_req[t]),
-      .core_read (bus_read[t]),
-      .core_write(bus_write),
-      .core_addr (bus_addr),
-      .core_wdata(bus_wdata),
-      .core_ack  (bus_ack[t]),
-      .core_rdata(bus_rdata[t]),
+      .core_req  (relay_req[t]),
+      .core_read (relay_read[t]),
+      .core_write(relay_write),
+      .core_addr (relay_addr),
+      .core_wdata(relay_wdata),
+      .core_ack  (relay_ack[t]),
+      .core_rdata(relay_rdata[t]),
       .tile_req  (tile_cfg_req[t]),
       .tile_write(tile_cfg_write[t]),
       .tile_addr (tile_cfg_addr[t]),
