@@ -5,10 +5,10 @@ Loviisa-KB is the key builder of one ingress classifier pipeline of an
 8 Tb/s switch. Every core clock cycle it takes one parsed header vector from
 the parser on its west edge, hands the same vector to eight tiles, and sends
 the keys of all tiles to the TCAM array beyond its east edge. A tile has
-``LANES`` lookup lanes, so a packet gets ``8 x LANES`` ternary keys (16 at the
-planned ``LANES`` = 2). All tables are flip-flops with word parity, reached
-through a request/acknowledge register port on the south edge that runs on
-its own clock. The block is built in ASAP7 and signed off at the SS corner
+``LANES`` lookup lanes, so a packet gets ``8 x LANES`` ternary keys (24 at
+``LANES`` = 3, the value set at trial synthesis). All tables are flip-flops
+with word parity, reached through a request/acknowledge register port on the
+south edge that runs on its own clock. The block is built in ASAP7 and signed off at the SS corner
 (0.63 V, 100 C) at 1.49 GHz.
 
 What is seen at the ports and registers is given in the Loviisa-KB interface
@@ -155,9 +155,9 @@ Only the top has two clocks. The register front end captures a request on
 two-stage synchronizer carries the request into ``clk``, and the acknowledge
 returns the same way, with the core's read data register held stable while
 the acknowledge is high. The core side decodes ``cfg_addr[15:12]`` and runs a
-registered request/acknowledge bus to the tiles, with one register stage for
-each tile in each direction, so the bus crosses the die in steps of one
-cycle.
+registered request/acknowledge bus to the tiles. The bus has a relay
+register halfway up the west strip and one register stage beside each tile,
+in each direction, so no hop is longer than about 300 um.
 
 Each reset pin feeds only its own domain's synchronizer, and every
 flip-flop is reset synchronously, because ASAP7 has no scan flip-flop with an
@@ -192,20 +192,20 @@ enable. The scan ports stand in the RTL, so that the tile's LEF and RTL agree.
    :header-rows: 1
 
    * - level
-     - flip-flops (plan)
+     - flip-flops (``LANES`` = 3)
      - chains
    * - tile
-     - about 7,800
-     - 20
+     - 10,294
+     - 26
    * - top, ``clk``
-     - about 8,700
-     - 23
+     - about 10,830
+     - 28
    * - top, ``reg_clk``
-     - under 400
+     - about 90
      - 1
-   * - total
+   * - total, eight tiles and the top
      -
-     - 184
+     - 237
 
 Floorplan
 ---------
@@ -213,38 +213,45 @@ Floorplan
 Tile
 ~~~~
 
-The tile is sized from its scan netlist. With 7,800 scan flip-flops at
-0.36 um2 and the other 28,000 cells at about 0.10 um2, the scan netlist is
-about 5,700 um2. Placement, the clock tree and repair add 8 to 24 %, and the
-crossbar is limited by wiring, so the tile is planned at 60 % utilization:
-5,700 x 1.15 / 0.6 = 10,900 um2. At an aspect ratio of 1.25 this is about
-93 um wide and 117 um tall. The trial placement sets the final figure.
+The tile is sized from its scan netlist. The plan assumed about 7,800 scan
+flip-flops at 0.36 um2 and 28,000 other cells at about 0.10 um2, a scan
+netlist of about 5,700 um2. Placement, the clock tree and repair add 8 to
+24 %, and the crossbar is limited by wiring, so the tile is planned at 60 %
+utilization, with the die at the scan netlist's area times 1.15 / 0.6 and an
+aspect ratio of 1.25. At ``LANES`` = 3 the scan netlist is 6,730 um2, which
+gives a die of 101.6 um by 126.9 um. The floorplan script computes the die
+from the netlist, so the outline follows the RTL until it is frozen with the
+tile's abstract.
 
 The header and register inputs are on the west long edge and the keys on
 the east long edge. The clock, reset and scan pins are on the south short
 edge. The header registers sit along the west edge and the key registers
-along the east edge. The lanes take the north and south halves, with the
-shared range unit and port class table between them.
+along the east edge. The lanes fill the tile between them, and the shared
+range unit and port class table sit in its middle.
 
 The tile routes on M1 to M6. The top keeps a third of the tile's M6 tracks
-for the buses that pass over the tile. A tile 117 um tall has 117 / 0.064 =
-1,828 horizontal M6 tracks, so 609 are kept, in three horizontal bands of a
-ninth of the tile's height each (13 um), centred at a sixth, a half and five
-sixths of the height. The tile's abstract shows the bands open, and the
-tile's M6 supply straps stay outside them. After the router's derating about
-457 of the kept tracks are usable.
+for the buses that pass over the tile. A tile 126.9 um tall has
+126.9 / 0.064 = 1,982 horizontal M6 tracks, so 661 are kept, in three
+horizontal bands of a ninth of the tile's height each (14.1 um), centred at a
+sixth, a half and five sixths of the height. The tile's abstract shows the
+bands open, and the tile's M6 supply straps and pins stay outside them.
+After the router's derating about 496 of the kept tracks are usable.
 
 Top
 ~~~
 
 The top places the eight tiles in two columns of four, with their header
-edges facing west and 12 um channels between them. The tile array is
-2 x 93 + 12 = 198 um wide and 4 x 117 + 3 x 12 = 504 um tall. A west strip of
-90 um holds the T1 registers by the header pins and all eight T2 banks, each
-beside its tile's row, and carries the vertical header distribution. An
-east strip of 93 um holds the T3 key registers by the key pins. A south strip
-of 30 um holds the register front end and the reset synchronizers. The die
-is then about 381 um wide and 534 um tall, 1.40 times as tall as wide.
+edges facing west and channels of at most 12 um between them (11.99 um
+between the columns and 11.34 um between rows, after snapping the tiles to
+the top's routing grid). The tile array is 215.2 um wide and 541.6 um tall.
+A west strip of 90.1 um holds the T1 registers by the header pins and all
+eight T2 banks, each beside its tile's row, and carries the vertical header
+distribution and the register bus relay halfway up. An east strip of
+109.4 um holds the T3 key registers by the key pins, each row's beside that
+row. A south strip of 31.3 um holds the register front end, the core-side
+register logic and the reset synchronizers, and a 6 um margin along the
+north edge leaves the scan pins reachable. The die is 416.9 um wide and
+583.2 um tall, 1.40 times as tall as wide.
 
 .. list-table::
    :header-rows: 1
@@ -254,20 +261,22 @@ is then about 381 um wide and 534 um tall, 1.40 times as tall as wide.
    * - header, west column
      - from the row's T2 bank straight into the tile's west edge
    * - header, east column
-     - from the row's T2 bank across the row's west tile, about 450 bits in
-       its free M6 bands and the rest in the horizontal channel beside it,
-       then short jogs in the central channel to the pins
+     - from the row's T2 bank across the row's west tile, about 496 of its
+       732 bits (header and register bus) in the free M6 bands and the rest
+       in the horizontal channel beside it, then short jogs in the central
+       channel to the pins
    * - keys, west column
-     - from the central channel across the east tile of the same row in its
-       free M6 bands, to T3
+     - from the central channel across the east tile of the same row, 496
+       of the 510 bits in its free M6 bands and the rest in the horizontal
+       channels, to T3
    * - register bus
-     - from the south strip up the west strip, crossing to the east column
-       like the header
+     - from the south strip to the relay halfway up the west strip, then to
+       each tile's bus stage beside its row, crossing to the east column like
+       the header
 
-At ``LANES`` = 2 a west tile's keys are 2 x 2 x 85 = 340 bits, within the
-457 usable tracks of the east tile's bands. At ``LANES`` = 3 they would be 510,
-and about 100 of them would go through the horizontal channels above and
-below the east tile.
+At ``LANES`` = 3 a west tile's keys are 3 x 2 x 85 = 510 bits, 14 more than
+the usable tracks of the east tile's bands, so a few go through the
+horizontal channels above and below the east tile.
 
 Clock tree across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,22 +308,36 @@ contents and every lane on a two-segment profile.
 Sizes
 -----
 
+The plan's estimates and the figures of the trial synthesis and placement
+(runs/index.rst gives the runs):
+
 .. list-table::
    :header-rows: 1
 
    * - item
-     - plan
-   * - tile cells
-     - about 36,000 (about 7,800 flip-flops) at ``LANES`` = 2
+     - plan, ``LANES`` = 2
+     - trial, ``LANES`` = 3
+   * - tile cells, synthesized
+     - about 36,000
+     - 33,066
+   * - tile flip-flops
+     - about 7,800
+     - 10,294
    * - tile die
      - about 93 um x 117 um
-   * - top's own cells
-     - about 27,000 (T1 653, T2 8 x 653, T3 2,720 flip-flops, register front
-       end and decode)
+     - 101.6 um x 126.9 um
+   * - top's own flip-flops
+     - about 8,600
+     - 10,921
    * - top pins
-     - about 3,830 at ``LANES`` = 2
+     - about 3,830
+     - about 5,500
    * - top die
      - about 381 um x 534 um
+     - 416.9 um x 583.2 um
 
 ``LANES`` is set at trial synthesis to the value whose total of eight tiles
-and the top's own cells comes nearest 315,000.
+and the top's own cells comes nearest 315,000. The tile synthesized to
+16,525, 24,743 and 33,066 cells at one, two and three lanes, so eight tiles
+and the top come to about 150,000, 220,000 and 290,000 cells, and
+``LANES`` = 3 is chosen. A packet then gets 24 keys.
