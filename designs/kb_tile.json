@@ -40,7 +40,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=profiles",
+      "+test=parity",
+      "+test=lane_toggle",
+      "+test=reset_traffic",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_transfer"
     ],
     "instance": "dut.u_tile0"
   },

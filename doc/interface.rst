@@ -64,9 +64,9 @@ What each reset does
   Clears every valid bit of the header and key pipelines, the lane enables,
   the control, status, range field and staging registers of every tile, and
   the top's scratch register. Table words (class maps, profiles, range words
-  and port class words) keep their contents. No ``key_valid`` is set from the
-  first core edge after ``rst_n`` falls (plus synchronization, at most 8
-  cycles) until a lane is enabled again. While the core is in reset the
+  and port class words) keep their contents. Keys of headers in flight may still
+  leave during the first 8 core cycles after ``rst_n`` falls. From then on no
+  ``key_valid`` is set until a lane is enabled again. While the core is in reset the
   register port captures no new request and gives no acknowledge. A request
   that was already captured is completed after the core reset ends, as
   described under "Register transfers across a reset".
@@ -198,7 +198,8 @@ A header gives a key on lane ``l`` of a tile when all of these hold:
 
 Segment 0 is then valid, and segment 1 is valid as well when the profile has
 two segments. Otherwise neither segment of that lane is valid for the
-header. A parity error in a class map or profile word drops only that
+header. The profile word's parity is checked only when the class map word
+is enabled and has good parity, since otherwise no profile is used. A parity error in a class map or profile word drops only that
 lane's key. A parity error in any range word or in the port class word drops
 the keys of every lane of the tile. Each parity error also sets its sticky
 status bit (see `STATUS`_). Parity is checked only for headers that some
@@ -215,6 +216,11 @@ old value. Headers between the two see either, and each one is handled
 wholly by one of them. Headers already taken by the lane complete their
 keys, with their own lookup results, after the lane is disabled, so a
 disabled lane drains in four cycles and then sends nothing.
+
+Every other register and table write takes effect in the same window: a
+header presented at the pins after the write's ``cfg_ack`` sees the new
+value, one presented at least 4 core cycles before the request is captured
+sees the old value, and one in between sees either, whole.
 
 Register port
 -------------

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by reviewers who had no part in it. They worked concrete cases through it
+and reported only faults that they could show. A second review of the
+plan later added the cases R2-1 to R2-5. Each row gives the failing case,
+its severity, the fix and what covers it. Bench runs are named by their
+``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1
+     - The lane clock gate opened only for an enabled lane with valid work,
+       so the synchronous reset never reached the gated S2 to S5 registers,
+       and a lane disabled mid-traffic froze its packets and repeated the
+       last key.
+     - serious
+     - The gate is open during the tile's local reset and while any valid
+       bit of the lane is set. The enable acts only on the valid entering
+       S2, so a disabled lane drains in four cycles.
+     - ``lane_toggle``, ``reset_traffic`` and ``reset_min`` runs
+   * - 2
+     - The range unit compared a whole container, so a 12-bit VLAN ID of
+       150 in a container that also holds PCP 5 (0xA096) missed the range
+       100 to 200.
+     - serious
+     - The range field is a catalogue ID, expanded into a container select
+       and nibble mask, and the bounds apply to the masked value.
+     - ``profiles`` run (boundary ranges on fields that share their
+       container)
+   * - 3
+     - With a fixed concatenation the metadata sat in segment 1, which a
+       one-segment profile never sends, so two such profiles with different
+       fields matched the same TCAM entry.
+     - serious
+     - Segment 0 carries the profile number, four profile bits, port class,
+       range hits and slots 0 to 2. The write path refuses a one-segment
+       profile with more fields.
+     - ``profiles`` run
+   * - 4
+     - Range and port class words are not reset and are checked on every
+       header, so with unwritten words nearly every packet lost its keys
+       and the sticky bit was set before software started.
+     - minor
+     - Software writes every range and port class word and clears the
+       status before it enables a lane. The shared lookups run and are
+       checked only while some lane is active.
+     - bring-up of every run; ``parity`` run (no sticky bit from a stale
+       word)
+   * - 5
+     - A core reset after the core acknowledged a transfer, but before the
+       register clock saw it, repeated the transfer after the reset or
+       returned cleared read data. The front end also took requests during
+       the core reset.
+     - serious
+     - The front end sees the core reset through its own synchronizer and
+       captures nothing while it is asserted. A transfer in flight is
+       completed after the reset with the outcome of a write made just
+       before it. The read data register is not reset, and the core reset
+       lasts at least 24 ns.
+     - ``reset_transfer`` run (a core reset at every offset of a write,
+       read, commit and lane-enable write)
+   * - 6
+     - A core reset between the two staging writes let the commit write
+       half a profile with good parity and no status.
+     - serious
+     - Each staging register has a written flag, cleared by the core reset
+       and by every commit. A commit with a clear flag writes nothing and
+       sets a status bit.
+     - ``reset_traffic`` run (a core reset between staging writes) and
+       ``reset_transfer`` run
+   * - 7
+     - 7,800 scan flip-flops at 0.3645 um2 leave too little area in an
+       84 x 105 um tile for the other 28,200 cells.
+     - serious
+     - The tile is sized from its scan netlist at 60 % utilization, near
+       93 x 117 um, and the trial placement confirms it.
+     - tile trial placement, utilization in the floorplan check
+   * - 8
+     - All 653 header bits and the register bus crossed the 12 um central
+       channel, about 800 wires against 578 usable tracks.
+     - serious
+     - All T2 banks sit in the west strip, and each east tile's header
+       crosses its row's west tile in the free M6 bands and the horizontal
+       channel.
+     - global routing of the top with no overflow
+   * - 9
+     - The tile's own clock tree clocked S1 about 85 ps after T2, against
+       about 30 ps of hold margin at the fast corner, so 5,224 paths would
+       need hold buffers.
+     - serious
+     - The tile's clock pin is driven early by the tile's insertion delay,
+       and wire between T2 and the edge gives margin where that fails.
+     - flat timing at the slow and fast corners
+   * - 10
+     - At three lanes the west tiles' 510 key bits exceed the 457 usable
+       tracks of the east tile's bands.
+     - minor
+     - About 100 key bits of each west tile use the horizontal channels.
+       At the chosen ``LANES`` = 2 the 340 bits fit the bands.
+     - global routing of the top at the chosen ``LANES``
+   * - R2-1
+     - Only lane 0 is enabled, and a register write clears its enable as
+       packet A enters S2. The lane drains, but no lane is enabled, so the
+       shared range and port class registers stop, and A leaves with the
+       previous packet's range hits and port class and no shared parity
+       check.
+     - serious
+     - The shared lookup registers are clocked whenever any lane's clock gate
+       is open, which covers a draining packet. The RTL was built this way
+       from the start.
+     - ``lane_toggle`` run (the last enabled lane disabled with packets in
+       flight, every key checked against the model)
+   * - R2-2
+     - Software writes the class map only for the classes in use. An
+       unused class then reads power-up contents, and about one in four
+       such words gives a valid key for a random profile.
+     - serious
+     - Software must write all 64 class map words of a lane, with the enable
+       clear for unused classes, before it enables that lane. The
+       interface document states the rule.
+     - ``profiles`` run (unused classes give no key)
+   * - R2-3
+     - A lane-enable write is performed and acknowledged in the core, and a
+       core reset clears the acknowledge before the register clock sees it.
+       Performed again after the reset, the write turns the lane back on
+       with the range field register at its reset value.
+     - serious
+     - A transfer in flight across a core reset is completed with the outcome
+       of a write made just before the reset: table words are written, and
+       writes to every other register are acknowledged and discarded.
+     - ``reset_transfer`` run (a core reset at each offset of a lane-enable
+       write leaves the lane disabled)
+   * - R2-4
+     - A bad port class word is read, all lanes are disabled, the word is
+       repaired and the status cleared. Enabling a lane then counts the
+       stale word still held in the stopped shared register, and sets the
+       sticky bit again.
+     - minor
+     - A lookup-valid bit travels with the shared results, and shared parity
+       is counted only where it is set.
+     - ``parity`` run (the stale port class case)
+   * - R2-5
+     - A one-segment profile with fields in slots 0 and 5 names only two
+       fields, so a count of fields accepts it, and every key loses the field
+       in slot 5, which is in segment 1.
+     - serious
+     - The write path refuses a one-segment profile that names a field in
+       any of slots 3 to 7, and sets STATUS bit 13.
+     - ``profiles`` run (a field in slot 5, and four fields)
