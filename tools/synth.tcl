@@ -21,6 +21,11 @@ set options {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
     lappend options -parameter $parameter
 }
+
+# Hardened blocks stay boxes; the layout reads their abstracts
+foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend options -blackbox $module
+}
 read_rtl -top $top {*}$options {*}$::env(SYNTH_RTL)
 
 # Registers stay as written, so that register-based checks can pair them
@@ -30,7 +35,9 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Inner stages guide the equivalence check and leave the netlist unchanged
+file delete -force $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist $out/synth.v
 report_results > $out/results.rpt
