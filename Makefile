@@ -23,6 +23,7 @@ lib_files = $(foreach vt,$(VT_LIST),\
   $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 LIBS_SS := $(call lib_files,SS)
 LIBS_FF := $(call lib_files,FF)
+LIBS_TT := $(call lib_files,TT)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
@@ -31,13 +32,21 @@ CELL_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_2
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 
-export PLATFORM_DIR LIBS_SS LIBS_FF TECH_LEF CELL_LEFS DONT_USE THREADS
+export PLATFORM_DIR LIBS_SS LIBS_FF LIBS_TT TECH_LEF CELL_LEFS DONT_USE THREADS
 
 # Levels; each design file lists its own RTL
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 kb_tile_RTL := $(call design_files,kb_tile)
 kb_tile_SDC := constraints/kb_tile.func.sdc
 kb_tile_VIEW_SDC := constraints/kb_tile.func.sdc
+kb_tile_SYNTH_PARAMETERS := LANES=$(LANES)
+
+# The top holds the placed tiles by their abstract; synthesis sees kb_tile as
+# a black box
+kb_top_RTL := $(call design_files,kb_top)
+kb_top_SDC := constraints/kb_top.func.sdc
+kb_top_MACROS := kb_tile
+kb_top_BLOCK_VIEWS := $(addprefix $(BUILD)/kb_tile/abstract/kb_tile,.lef _slow.lib _fast.lib _typical.lib)
 
 # $(call stamp,FILES,WORDS) rewrites the target only when the contents of
 # FILES or the WORDS change, so that a stage reruns on content, not dates.
@@ -57,17 +66,17 @@ $(BUILD)/$(1)/synth.inputs: FORCE
 	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_SCRIPT),$$(SYNTH) $$(LANES) $$(LIBS_SS) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
-	$$(call timed,$(1),synth,$$(call synth_env,$(1),$(BUILD)/$(1)/synth,$$(LANES)) $$(SYNTH_RUN))
+	$$(call timed,$(1),synth,$$(call synth_env,$(1),$(BUILD)/$(1)/synth,$$($(1)_SYNTH_PARAMETERS)) $$(SYNTH_RUN))
 	cp $(BUILD)/$(1)/synth/synth.v $$@
 
-$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.v FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl,$$(PNR) $$(DONT_USE))
+$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.v $$($(1)_BLOCK_VIEWS) FORCE
+	$$(call stamp,$$< $$($(1)_BLOCK_VIEWS) $$($(1)_SDC) flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl $$(wildcard flow/pins/*.pins) scripts/bumps.tcl,$$(PNR) $$(DONT_USE))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
 	$$(call timed,$(1),floorplan,$$(call layout_env,$(1)) $$(PNR_RUN) flow/lib/floorplan.tcl)
 
 $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/floorplan.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/lib/report.tcl $$(PNR_HOOKS)/place_reports.tcl flow/$(1)/setup.tcl,$$(PNR) $$(DONT_USE))
+	$$(call stamp,$$< $$($(1)_BLOCK_VIEWS) $$($(1)_SDC) flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/lib/report.tcl $$(PNR_HOOKS)/place_reports.tcl flow/$(1)/setup.tcl,$$(PNR) $$(DONT_USE))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	$$(call timed,$(1),place,$$(call layout_env,$(1)) $$(PNR_RUN) flow/lib/place.tcl)
@@ -76,19 +85,24 @@ $(BUILD)/$(1)/abstract.inputs: $(BUILD)/$(1)/place.odb FORCE
 	$$(call stamp,$$< $$($(1)_VIEW_SDC) flow/lib/common.tcl flow/lib/abstract.tcl flow/$(1)/setup.tcl flow/$(1)/abstract.tcl,$$(PNR))
 
 $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract.inputs
-	$$(call timed,$(1),abstract_ss,$$(call layout_env,$(1)) CORNER=SS VIEW_SDC=$$($(1)_VIEW_SDC) $$(PNR_RUN) flow/lib/abstract.tcl)
+	$$(call timed,$(1),abstract_tt,$$(call layout_env,$(1)) CORNER=TT VIEW_SDC=$$($(1)_VIEW_SDC) $$(PNR_RUN) flow/lib/abstract.tcl)
 	$$(call timed,$(1),abstract_ff,$$(call layout_env,$(1)) CORNER=FF VIEW_SDC=$$($(1)_VIEW_SDC) $$(PNR_RUN) flow/lib/abstract.tcl)
+	$$(call timed,$(1),abstract_ss,$$(call layout_env,$(1)) CORNER=SS VIEW_SDC=$$($(1)_VIEW_SDC) $$(PNR_RUN) flow/lib/abstract.tcl)
 
 $(BUILD)/$(1)/reports/placed.png: $(BUILD)/$(1)/place.odb flow/lib/picture.tcl
-	$$(call timed,$(1),picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE_PNG=$$@ openroad -exit -no_init -no_splash flow/lib/picture.tcl)
+	$$(call timed,$(1),picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE_LEFS="$$(filter %.lef,$$($(1)_BLOCK_VIEWS))" PICTURE_PNG=$$@ openroad -exit -no_init -no_splash flow/lib/picture.tcl)
 endef
 
-# $(call synth_env,LEVEL,FOLDER,LANES)
+# $(call synth_env,LEVEL,FOLDER,PARAMETERS)
 synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) \
-  SYNTH_PARAMETERS="LANES=$(3)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+  SYNTH_PARAMETERS="$(3)" SYNTH_BLACKBOXES="$($(1)_MACROS)" SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
 $(eval $(call level_rules,kb_tile))
+$(eval $(call level_rules,kb_top))
+
+# The abstract rule writes every view of the tile
+$(filter-out %.lef,$(kb_top_BLOCK_VIEWS)): $(BUILD)/kb_tile/abstract/kb_tile.lef
 
 # Tile targets
 .PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-picture tile tile-counts
@@ -98,6 +112,14 @@ tile-place: $(BUILD)/kb_tile/place.odb
 tile-abstract: $(BUILD)/kb_tile/abstract/kb_tile.lef
 tile-picture: $(BUILD)/kb_tile/reports/placed.png
 tile: tile-abstract tile-picture
+
+# Top targets; the top reads the tile's abstract, which make builds first
+.PHONY: top-synth top-floorplan top-place top-picture top
+top-synth: $(BUILD)/kb_top/synth.v
+top-floorplan: $(BUILD)/kb_top/floorplan.odb
+top-place: $(BUILD)/kb_top/place.odb
+top-picture: $(BUILD)/kb_top/reports/placed.png
+top: top-place top-picture
 
 # Tile size against the lane count, one synthesis each
 COUNT_LANES := 1 2 3
@@ -110,14 +132,17 @@ $(BUILD)/synth_kb_tile_lanes%/synth.inputs: FORCE
 	$(call stamp,$(kb_tile_RTL) $(kb_tile_SDC) $(SYNTH_SCRIPT),$(SYNTH) $* $(LIBS_SS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
 
 $(BUILD)/synth_kb_tile_lanes%/synth.v: $(BUILD)/synth_kb_tile_lanes%/synth.inputs
-	$(call timed,synth_kb_tile_lanes$*,synth,$(call synth_env,kb_tile,$(@D),$*) $(SYNTH_RUN))
+	$(call timed,synth_kb_tile_lanes$*,synth,$(call synth_env,kb_tile,$(@D),LANES=$*) $(SYNTH_RUN))
 
 .PRECIOUS: $(BUILD)/synth_kb_tile_lanes%/synth.inputs
-.PHONY: help clean-tile FORCE
+.PHONY: help clean-tile clean-top FORCE
 FORCE:
 
 clean-tile:
 	rm -rf $(BUILD)/kb_tile/*.inputs $(BUILD)/kb_tile/*.odb $(BUILD)/kb_tile/*.def
+
+clean-top:
+	rm -rf $(BUILD)/kb_top/*.inputs $(BUILD)/kb_top/*.odb $(BUILD)/kb_top/*.def
 
 help:
 	@echo "make tile-synth      synthesize kb_tile (build/kb_tile/synth.v)"
@@ -127,4 +152,36 @@ help:
 	@echo "make tile-picture    picture of the placed tile"
 	@echo "make tile            all of the above"
 	@echo "make tile-counts     cell and flop counts at LANES = $(COUNT_LANES)"
+	@echo "make top-synth       synthesize kb_top with kb_tile as a black box"
+	@echo "make top-floorplan   die, tiles, pins, regions, taps, grid, bumps and scan flops"
+	@echo "make top-place       placement with the top's own chains and placement reports"
+	@echo "make top-picture     picture of the placed top"
+	@echo "make top             all of the above, after the tile's abstract"
 	@echo "Variables: THREADS=$(THREADS) LANES=$(LANES); tools/README.rst names the tools"
+
+# Equivalence: the last netlist of each level against its RTL, with scan held off.
+# The top keeps its hardened tiles boxed on both sides.
+include tools/equiv/equiv.mk
+
+SCAN_HOLD := scan_en=0
+SCAN_OUTPUTS := scan_out
+
+kb_tile_LAST_STAGE := $(BUILD)/kb_tile/place.odb
+kb_tile_LAST_NETLIST := $(BUILD)/kb_tile/place.v
+kb_tile_CLOCKS := clk
+
+kb_top_LAST_STAGE := $(BUILD)/kb_top/place.odb
+kb_top_LAST_NETLIST := $(BUILD)/kb_top/place.v
+kb_top_CLOCKS := clk reg_clk
+
+.PHONY: tile-equiv top-equiv help-equiv
+tile-equiv: $(BUILD)/kb_tile/synth.v $(kb_tile_LAST_STAGE)
+	$(call equiv_run,kb_tile)
+
+top-equiv: $(BUILD)/kb_top/synth.v $(kb_top_LAST_STAGE)
+	$(call equiv_run,kb_top)
+
+help: help-equiv
+help-equiv:
+	@echo "make tile-equiv      prove the placed tile equal to its RTL (build/equiv_kb_tile)"
+	@echo "make top-equiv       prove the placed top equal to its RTL, tiles boxed (build/equiv_kb_top)"

@@ -22,6 +22,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# A west tile's keys cross the east tile of its row in the M6 bands, and an
+# east tile's register answers cross the west tile, where the top can place no
+# buffer. The tile's own output drivers carry that wire (about 115 um, or
+# 30 fF) to the top's register.
+set_load 30 [get_ports {key_* cfg_ack cfg_rdata*}]
+
 # Port budgets. Every data port meets a register of the top on the other
 # side, and that path crosses a channel (for the west column also the
 # neighbouring tile), so the outside takes 60% of the period and the tile

@@ -26,3 +26,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name = ["hdr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = ["key_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.336]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+# Scan data from and to the tester, 2.0 ns of the 5.0 ns shift period
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 2.0]
+
+# Clocks, resets and scan take the same driver and load as the data ports
+[[timing.port]]
+name = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en", "scan_in*", "scan_out*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

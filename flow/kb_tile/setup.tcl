@@ -16,8 +16,12 @@ set band_height_share [expr {1.0 / 9}]
 set band_centre_shares [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]]
 
 # Scan
-set scan_chains [package_value TILE_CHAINS]
+set scan_domains [list [list clk [package_value TILE_CHAINS] 0]]
 set scan_chain_limit 400
 
 # Placement
 set place_density 0.62
+
+# Clock trunks keep to M4 and above, and every routing layer is derated by a quarter
+set min_clock_layer M4
+set routing_adjustment 0.25

@@ -3,7 +3,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Views are named by the corner's role at sign-off
 set corner $::env(CORNER)
+set role [dict get {SS slow FF fast TT typical} $corner]
 set views $build/abstract
 file mkdir $views
 
@@ -25,8 +27,8 @@ read_sdc $views/views.sdc
 
 set_wire_values
 estimate_parasitics -placement
-write_timing_model -library_name ${block_name}_[string tolower $corner] -cell_name $block_name \
-    $views/${block_name}_[string tolower $corner].lib
+write_timing_model -library_name ${block_name}_$role -cell_name $block_name \
+    $views/${block_name}_$role.lib
 
 if {$corner eq "SS"} {
     source $flow/abstract.tcl

@@ -8,7 +8,7 @@ file mkdir $reports
 
 # A level that holds hardened blocks names their views in its setup.tcl
 set block_lefs {}
-array set block_libs {SS {} FF {}}
+array set block_libs {SS {} FF {} TT {}}
 
 # Sizes that the RTL package fixes, such as the chain counts
 proc package_value {name} {
@@ -30,6 +30,20 @@ proc read_views {corner} {
     }
     foreach lib [concat $::env(LIBS_$corner) $::block_libs($corner)] {
         read_liberty $lib
+    }
+}
+
+# Several corners in one session, for the repairs from the clock tree on
+proc read_corners {corners} {
+    define_corners {*}$corners
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::block_lefs] {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach lib [concat $::env(LIBS_$corner) $::block_libs($corner)] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 

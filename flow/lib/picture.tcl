@@ -1,10 +1,13 @@
 # Picture of a level's layout from its DEF: openroad -exit picture.tcl, with
-# PICTURE_DEF and PICTURE_PNG set
+# PICTURE_DEF, PICTURE_LEFS (hardened blocks, may be empty) and PICTURE_PNG set
 
 read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
+foreach lef [concat $::env(CELL_LEFS) $::env(PICTURE_LEFS)] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.05 $::env(PICTURE_PNG)
+# About 2,000 pixels across, and never finer than 0.05 um a pixel
+set die [[ord::get_db_block] getDieArea]
+set width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+save_image -resolution [expr {max(0.05, $width / 2000)}] $::env(PICTURE_PNG)

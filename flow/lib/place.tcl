@@ -13,7 +13,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # First placement, which gives the chains their order
 global_placement -timing_driven -density $place_density
-stitch_scan_chains $scan_chains $scan_chain_limit $build/scan_chains.txt
+stitch_scan_chains $scan_domains $scan_chain_limit $build/scan_chains.txt
 
 # Port buffers. The scan enable is held by case analysis, which buffer_ports
 # passes over, so it gets its own buffer and repair builds its tree.
@@ -24,9 +24,47 @@ insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx4
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup
+
+# Repair leaves new cells where timing wants them. Some stand inside another
+# region's box, and some join the group of the cell that they drive from far
+# away. The legalizer keeps cells of no group out of every region and pulls a
+# group's cells into its box, so either can send cells across the die. Each
+# cell therefore belongs to the region that it stands in, or to none.
+set boxes {}
+foreach region [[db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend boxes [list [[db_block] findGroup [$region getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach inst [[db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set home NULL
+    foreach box $boxes {
+        lassign $box group low_x low_y high_x high_y
+        if {$x >= $low_x && $x < $high_x && $y >= $low_y && $y < $high_y} {
+            set home $group
+            break
+        }
+    }
+    set current [$inst getGroup]
+    if {$current ne $home} {
+        if {$current ne "NULL"} {
+            $current removeInst $inst
+        }
+        if {$home ne "NULL"} {
+            $home addInst $inst
+        }
+    }
+}
+
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 report_placement place
 save_stage place
+write_verilog $build/place.v

@@ -24,13 +24,17 @@ proc vt_counts {} {
 proc report_placement {stage} {
     set file $::reports/${stage}_summary.rpt
     lassign [vt_counts] cells flops counts
+    # Hardened blocks count neither as cells nor as room for them
     set core [[db_block] getCoreArea]
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set cell_area 0.0
     foreach inst [[db_block] getInsts] {
         set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master getType] in {CORE CORE_WELLTAP}} {
-            set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            set cell_area [expr {$cell_area + $area}]
+        } elseif {[$master isBlock]} {
+            set core_area [expr {$core_area - $area}]
         }
     }
     set die [[db_block] getDieArea]
@@ -56,6 +60,8 @@ proc report_placement {stage} {
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
         > $::reports/${stage}_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${stage}_limits.rpt
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
+        > $::reports/${stage}_check_setup.rpt
     run_hook ${stage}_reports
 }
 
