@@ -159,6 +159,62 @@ help:
 	@echo "make top             all of the above, after the tile's abstract"
 	@echo "Variables: THREADS=$(THREADS) LANES=$(LANES); tools/README.rst names the tools"
 
+# Clock tree, routing and final views of a level, after its placement. The
+# final stage writes final.odb, final.def, final.v and final.spef; the GDS
+# merge and the picture read final.def.
+CELL_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+route_stage_files = flow/lib/common.tcl flow/lib/report.tcl flow/lib/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+
+define route_rules
+$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb FORCE
+	$$(call stamp,$$< $$($(1)_BLOCK_VIEWS) $$($(1)_SDC) $$(call route_stage_files,$(1)) flow/lib/cts.tcl $$(PNR_HOOKS)/cts_reports.tcl,$$(PNR) $$(DONT_USE))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
+	$$(call timed,$(1),cts,$$(call layout_env,$(1)) $$(PNR_RUN) flow/lib/cts.tcl)
+
+$(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call stamp,$$< $$($(1)_BLOCK_VIEWS) $$($(1)_SDC) $$(call route_stage_files,$(1)) flow/lib/route.tcl,$$(PNR) $$(DONT_USE))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
+	$$(call timed,$(1),route,$$(call layout_env,$(1)) $$(PNR_RUN) flow/lib/route.tcl)
+
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/route.odb FORCE
+	$$(call stamp,$$< $$($(1)_BLOCK_VIEWS) $$($(1)_SDC) $$(call route_stage_files,$(1)) flow/lib/final.tcl $$(PNR_HOOKS)/route_reports.tcl,$$(PNR))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
+	$$(call timed,$(1),final,$$(call layout_env,$(1)) $$(PNR_RUN) flow/lib/final.tcl)
+
+# KLayout finds the .lyt's LEF files from the DEF's folder, so both paths are
+# resolved past the build link.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $$($(1)_BLOCK_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/final.lyt --reference-dir $$(realpath $(BUILD)/$(1)) \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))
+	$$(call timed,$(1),gds,klayout -zz -rd design_name=$(1) -rd in_def=$$(realpath $(BUILD)/$(1)/final.def) \
+	  -rd in_files="$(CELL_GDS) $$($(1)_BLOCK_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(BUILD)/$(1)/final.lyt -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py)
+
+$(BUILD)/$(1)/reports/routed.png: $(BUILD)/$(1)/final.odb flow/lib/picture.tcl
+	$$(call timed,$(1),routed_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_LEFS="$$(filter %.lef,$$($(1)_BLOCK_VIEWS))" PICTURE_PNG=$$@ openroad -exit -no_init -no_splash flow/lib/picture.tcl)
+endef
+
+$(eval $(call route_rules,kb_tile))
+
+.PHONY: tile-cts tile-route tile-final tile-gds tile-routed-picture help-route
+tile-cts: $(BUILD)/kb_tile/cts.odb
+tile-route: $(BUILD)/kb_tile/route.odb
+tile-final: $(BUILD)/kb_tile/final.odb
+tile-gds: $(BUILD)/kb_tile/final.gds
+tile-routed-picture: $(BUILD)/kb_tile/reports/routed.png
+
+help: help-route
+help-route:
+	@echo "make tile-cts        clock tree, port budgets on it, setup and hold repair"
+	@echo "make tile-route      global route, repair on its wires, detailed route"
+	@echo "make tile-final      fillers, router check, final views, extraction and routed reports"
+	@echo "make tile-gds        GDS of the routed tile (build/kb_tile/final.gds)"
+	@echo "make tile-routed-picture  picture of the routed tile"
+
 # Equivalence: the last netlist of each level against its RTL, with scan held off.
 # The top keeps its hardened tiles boxed on both sides.
 include tools/equiv/equiv.mk
@@ -185,3 +241,28 @@ help: help-equiv
 help-equiv:
 	@echo "make tile-equiv      prove the placed tile equal to its RTL (build/equiv_kb_tile)"
 	@echo "make top-equiv       prove the placed top equal to its RTL, tiles boxed (build/equiv_kb_top)"
+
+# Landing checks: floorplan and scan targets of each placed level, the
+# project's own checks on bad inputs, and the whole continuous integration run
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
+floorplan_check = BLOCK=$(1) DEF=$(BUILD)/$(1)/place.def LEFS="$(CHECK_LEFS) $(2)" \
+  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+.PHONY: tile-check-floorplan top-check-floorplan selftest ci help-checks
+tile-check-floorplan: $(BUILD)/kb_tile/place.odb
+	$(call floorplan_check,kb_tile,)
+
+top-check-floorplan: $(BUILD)/kb_top/place.odb
+	$(call floorplan_check,kb_top,$(BUILD)/kb_tile/abstract/kb_tile.lef)
+
+selftest: $(BUILD)/kb_tile/place.odb
+	bash tests/cases/run_bad_inputs.sh
+
+ci:
+	bash scripts/ci.sh
+
+help: help-checks
+help-checks:
+	@echo "make tile-check-floorplan, top-check-floorplan  floorplan and scan targets of a placed level"
+	@echo "make selftest        the project's own checks on bad inputs, each must fail"
+	@echo "make ci              everything that continuous integration runs"
