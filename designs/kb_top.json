@@ -58,8 +58,8 @@
       "+test=parity",
       "+test=lane_toggle",
       "+test=reset_traffic",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_transfer"
     ]
   },
