@@ -10,4 +10,7 @@ read_def $::env(PICTURE_DEF)
 # About 2,000 pixels across, and never finer than 0.05 um a pixel
 set die [[ord::get_db_block] getDieArea]
 set width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-save_image -resolution [expr {max(0.05, $width / 2000)}] $::env(PICTURE_PNG)
+# The supply mesh would hide everything below it
+save_image -resolution [expr {max(0.05, $width / 2000)}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. Slack
+is at the SS corner in picoseconds, with 5 % derates and 20 ps of setup
+uncertainty, from estimated parasitics and ideal clocks unless the stage is
+later than placement. Hold is the worst hold slack at SS. Area is the cell
+area with taps, in um2 (the top's own cells only). Overflow and DRC are
+empty until a level is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - kb_tile
+     - synthesis, ``LANES`` 1 to 3
+     -
+     -
+     -
+     -
+     -
+     - 2,879 / 4,283 / 5,699
+     - `r01 <r01_trial_synthesis.rst>`_
+   * - r02
+     - kb_tile
+     - placement, ``LANES`` = 2
+     - -0.6
+     - -0.6
+     - 15.9
+     -
+     -
+     - 5,164
+     - `r02 <r02_tile_placement.rst>`_
+   * - r03
+     - kb_tile
+     - placement, ``LANES`` = 3
+     - 16.1
+     - 0
+     - 14.9
+     -
+     -
+     - 6,872
+     - `r02 <r02_tile_placement.rst>`_
+   * - r04
+     - kb_top
+     - placement, bus in one hop
+     - -71.0
+     - -395.9
+     - 25.4
+     -
+     -
+     - 
+     - `r04 <r04_top_placement.rst>`_
+   * - r05
+     - kb_top
+     - placement, bus relay
+     - 51.9
+     - 0
+     - 28.7
+     -
+     -
+     - 6,852
+     - `r04 <r04_top_placement.rst>`_
+   * - r06
+     - kb_top
+     - mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r06 <r06_mutants.rst>`_
