@@ -32,10 +32,10 @@ run() {
 
 # Bench and mutants run beside the layout flow, on their own cores
 (
-  signoff run signoff/kb_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function \
+  signoff run signoff/kb_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function \
     > "$results/top_function.log" 2>&1
   echo $? > "$results/top_function.status"
-  signoff run signoff/kb_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function \
+  signoff run signoff/kb_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_tile_function \
     > "$results/tile_function.log" 2>&1
   echo $? > "$results/tile_function.status"
 ) &
