@@ -81,7 +81,7 @@ $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/floorplan.odb FORCE
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	$$(call timed,$(1),place,$$(call layout_env,$(1)) $$(PNR_RUN) flow/lib/place.tcl)
 
-$(BUILD)/$(1)/abstract.inputs: $(BUILD)/$(1)/place.odb FORCE
+$(BUILD)/$(1)/abstract.inputs: $(BUILD)/$(1)/final.odb FORCE
 	$$(call stamp,$$< $$($(1)_VIEW_SDC) flow/lib/common.tcl flow/lib/abstract.tcl flow/$(1)/setup.tcl flow/$(1)/abstract.tcl,$$(PNR))
 
 $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract.inputs
@@ -148,7 +148,7 @@ help:
 	@echo "make tile-synth      synthesize kb_tile (build/kb_tile/synth.v)"
 	@echo "make tile-floorplan  die, pins, M6 bands, taps, grid and scan flops"
 	@echo "make tile-place      placement with scan chains and placement reports"
-	@echo "make tile-abstract   LEF and SS/FF Liberty views of the placed tile"
+	@echo "make tile-abstract   LEF and SS, TT and FF Liberty views of the routed tile"
 	@echo "make tile-picture    picture of the placed tile"
 	@echo "make tile            all of the above"
 	@echo "make tile-counts     cell and flop counts at LANES = $(COUNT_LANES)"
@@ -173,7 +173,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
 	$$(call timed,$(1),cts,$$(call layout_env,$(1)) $$(PNR_RUN) flow/lib/cts.tcl)
 
 $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb FORCE
-	$$(call stamp,$$< $$($(1)_BLOCK_VIEWS) $$($(1)_SDC) $$(call route_stage_files,$(1)) flow/lib/route.tcl,$$(PNR) $$(DONT_USE))
+	$$(call stamp,$$< $$($(1)_BLOCK_VIEWS) $$($(1)_SDC) $$(call route_stage_files,$(1)) flow/lib/route.tcl $$(PNR_HOOKS)/routed_repair.tcl,$$(PNR) $$(DONT_USE))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$$(call timed,$(1),route,$$(call layout_env,$(1)) $$(PNR_RUN) flow/lib/route.tcl)
@@ -206,6 +206,7 @@ tile-route: $(BUILD)/kb_tile/route.odb
 tile-final: $(BUILD)/kb_tile/final.odb
 tile-gds: $(BUILD)/kb_tile/final.gds
 tile-routed-picture: $(BUILD)/kb_tile/reports/routed.png
+tile: tile-gds tile-routed-picture
 
 help: help-route
 help-route:
@@ -255,7 +256,7 @@ tile-check-floorplan: $(BUILD)/kb_tile/place.odb
 top-check-floorplan: $(BUILD)/kb_top/place.odb
 	$(call floorplan_check,kb_top,$(BUILD)/kb_tile/abstract/kb_tile.lef)
 
-selftest: $(BUILD)/kb_tile/place.odb
+selftest: $(BUILD)/kb_tile/place.odb $(BUILD)/kb_top/place.odb
 	bash tests/cases/run_bad_inputs.sh
 
 ci:
@@ -266,3 +267,61 @@ help-checks:
 	@echo "make tile-check-floorplan, top-check-floorplan  floorplan and scan targets of a placed level"
 	@echo "make selftest        the project's own checks on bad inputs, each must fail"
 	@echo "make ci              everything that continuous integration runs"
+
+# The project's own simulations: four-state reset run of the top's RTL, and scan
+# shift of each level's last netlist. tools/sim/sim.mk holds the simulator's commands.
+include tools/sim/sim.mk
+
+SIMS := $(BUILD)/sims
+SIM_CELLS := $(SIMS)/cells/asap7_cells.v
+
+FOURSTATE_DIR ?= $(SIMS)/fourstate
+FOURSTATE_RTL ?= $(kb_top_RTL)
+FOURSTATE_BENCH := tests/fourstate/kb_fourstate_tb.sv
+
+SHIFT_DIR ?= $(SIMS)
+kb_tile_SHIFT_NETLIST ?= $(kb_tile_LAST_NETLIST)
+kb_top_SHIFT_NETLIST ?= $(kb_top_LAST_NETLIST)
+kb_top_SHIFT_BLOCKS := $(kb_tile_LAST_NETLIST)
+kb_tile_SHIFT_CHAINS := --chains $(BUILD)/kb_tile/scan_chains.txt
+kb_top_SHIFT_CHAINS := --chains $(BUILD)/kb_top/scan_chains.txt --tile-chains $(BUILD)/kb_tile/scan_chains.txt
+
+$(SIM_CELLS): tests/cells/make_cells.py
+	python3 tests/cells/make_cells.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# $(call sim_judge,DIR,NAME,TOP,FILES,JUDGE) runs one simulation in DIR, notes
+# its time, and passes only if the simulator and the JUDGE command both do
+sim_judge = @echo "$(2)"; $(call sim_files,$(1)/files.f,$(SIM_CELLS),$(4)); \
+  start=$$SECONDS; $(call sim_run,$(1)/files.f,$(3),$(1)/sim.log); status=$$?; \
+  echo "$(2): $$((SECONDS - start)) s, simulator exit $$status" | tee $(1)/time.txt; \
+  if [ $$status -ne 0 ]; then tail -n 25 $(1)/sim.log; echo "$(2): FAIL, the simulator exited $$status"; exit 1; fi; \
+  $(5)
+
+# A level's netlist runs with the netlists of its hardened blocks
+define scan_shift_rule
+$(1)_SHIFT_OUT = $(SHIFT_DIR)/scan_$(1)
+$(1)-scan-shift: $$($(1)_SHIFT_NETLIST) $$($(1)_SHIFT_BLOCKS) $$(filter %.txt,$$($(1)_SHIFT_CHAINS)) $$(SIM_CELLS)
+	@mkdir -p $$($(1)_SHIFT_OUT)
+	python3 tests/scan_shift/make_bench.py --top $(1) --netlist $$($(1)_SHIFT_NETLIST) \
+	  $$($(1)_SHIFT_CHAINS) --out $$($(1)_SHIFT_OUT)
+	$$(call sim_judge,$$($(1)_SHIFT_OUT),$(1): scan shift,kb_scan_shift_tb,$$($(1)_SHIFT_BLOCKS) $$($(1)_SHIFT_NETLIST) $$($(1)_SHIFT_OUT)/scan_shift_tb.sv,\
+	  python3 tests/scan_shift/check_shift.py $$($(1)_SHIFT_OUT)/sim.log $$($(1)_SHIFT_OUT)/expected.txt $$($(1)_SHIFT_OUT)/report.txt)
+endef
+
+$(eval $(call scan_shift_rule,kb_tile))
+$(eval $(call scan_shift_rule,kb_top))
+
+.PHONY: fourstate tile-scan-shift top-scan-shift kb_tile-scan-shift kb_top-scan-shift help-sims
+fourstate: $(FOURSTATE_RTL) $(FOURSTATE_BENCH) $(SIM_CELLS)
+	@mkdir -p $(FOURSTATE_DIR)
+	$(call sim_judge,$(FOURSTATE_DIR),kb_top: four-state reset run,kb_fourstate_tb,$(FOURSTATE_RTL) $(FOURSTATE_BENCH),\
+	  grep -E '^FOURSTATE' $(FOURSTATE_DIR)/sim.log | tail -n 8; grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/sim.log)
+
+tile-scan-shift: kb_tile-scan-shift
+top-scan-shift: kb_top-scan-shift
+
+help: help-sims
+help-sims:
+	@echo "make fourstate       RTL of kb_top from X through both resets: control outputs known (build/sims/fourstate)"
+	@echo "make tile-scan-shift shift a sequence through every chain of the tile's last netlist (build/sims/scan_kb_tile)"
+	@echo "make top-scan-shift  the same at the top, with the tile's netlist in each tile (build/sims/scan_kb_top)"

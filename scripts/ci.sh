@@ -57,6 +57,9 @@ run top_equiv make top-equiv THREADS="$threads"
 run tile_floorplan make tile-check-floorplan
 run top_floorplan make top-check-floorplan
 run slack python3 scripts/check_slack.py kb_tile kb_top
+run fourstate make fourstate
+run tile_scan_shift make tile-scan-shift
+run top_scan_shift make top-scan-shift
 run selftest make selftest
 
 wait "$function_job"

@@ -22,6 +22,11 @@ set scan_chain_limit 400
 # Placement
 set place_density 0.62
 
-# Clock trunks keep to M4 and above, and every routing layer is derated by a quarter
+# Clock trunks keep to M4 and above. M2 and M3, where the pins are reached,
+# keep a quarter of their tracks in reserve, and the upper layers 15%.
 set min_clock_layer M4
-set routing_adjustment 0.25
+set routing_adjustments {M2-M3 0.25 M4-M6 0.15}
+
+# Slew and load repair on global routes keeps a fifth of each limit for
+# detailed routing
+set routing_slew_margin 20

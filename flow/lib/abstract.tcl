@@ -1,4 +1,4 @@
-# Abstract of a placed level for the level above: LEF, and a Liberty model
+# Abstract of a routed level for the level above: LEF, and a Liberty model
 # of one corner (CORNER), each corner in a session of its own
 
 source [file join [file dirname [info script]] common.tcl]
@@ -10,7 +10,7 @@ set views $build/abstract
 file mkdir $views
 
 read_views $corner
-open_stage place
+open_stage final
 
 # The model must not carry the boundary's driving cells in its arcs, so the
 # constraints are read without set_driving_cell.
@@ -23,10 +23,14 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
-read_sdc $views/views.sdc
 
-set_wire_values
-estimate_parasitics -placement
+# The model carries the tree's latency, so the clock is propagated and the
+# port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $views/views.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
+
 write_timing_model -library_name ${block_name}_$role -cell_name $block_name \
     $views/${block_name}_$role.lib
 

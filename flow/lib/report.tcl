@@ -21,7 +21,9 @@ proc vt_counts {} {
     list $cells $flops $counts
 }
 
-proc report_placement {stage} {
+# With several corners loaded, SCENE names the slow one, which the slack lines read
+proc report_placement {stage {scene ""}} {
+    set corner [expr {$scene eq "" ? {} : [list -scene $scene]}]
     set file $::reports/${stage}_summary.rpt
     lassign [vt_counts] cells flops counts
     # Hardened blocks count neither as cells nor as room for them
@@ -50,10 +52,10 @@ proc report_placement {stage} {
         puts $out [format "%-28s %d (%.1f%%)" "cells ${vt}VT" [dict get $counts $vt] \
             [expr {100.0 * [dict get $counts $vt] / $cells}]]
     }
-    puts $out [format "%-28s %.1f" "setup WNS (ps)" [worst_slack -max]]
-    puts $out [format "%-28s %.1f" "setup TNS (ps)" [total_negative_slack -max]]
+    puts $out [format "%-28s %.1f" "setup WNS (ps)" [worst_slack -max {*}$corner]]
+    puts $out [format "%-28s %.1f" "setup TNS (ps)" [total_negative_slack -max {*}$corner]]
     puts $out [format "%-28s %d" "setup failing endpoints" [llength [failing_endpoints]]]
-    puts $out [format "%-28s %.1f" "hold WNS (ps, SS)" [worst_slack -min]]
+    puts $out [format "%-28s %.1f" "hold WNS (ps, SS)" [worst_slack -min {*}$corner]]
     close $out
     puts [read_file $file]
 

@@ -33,5 +33,37 @@ expect_failure floorplan_pin_side "FAIL pin_sides" \
 expect_failure slack_negative "FAIL kb_tile.place.setup" \
   python3 scripts/check_slack.py --root tests/cases/slack_negative kb_tile
 
-echo "$failures of 2 bad-input checks misbehaved"
+# Four-state run: a copy of the RTL with a patch applied, each must fail
+rtl_copy() {
+  local name=$1 patch=$2
+  rm -rf "$scratch/$name"
+  mkdir -p "$scratch/$name"
+  cp -r rtl "$scratch/$name/" && patch --quiet -p1 -d "$scratch/$name" < "$patch"
+}
+fourstate_rtl() {
+  python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+    designs/kb_top.json "$scratch/$1"
+}
+for case in no_tile_reset key_data_unmasked; do
+  name=fourstate_$case
+  if rtl_copy "$name" "tests/cases/$name.patch"; then
+    expect_failure "$name" "FOURSTATE FAIL" \
+      make --no-print-directory fourstate FOURSTATE_RTL="$(fourstate_rtl "$name")" FOURSTATE_DIR="$scratch/$name/sim"
+  else
+    echo "FAIL $name: the patch no longer applies to rtl/"
+    failures=$((failures + 1))
+  fi
+done
+
+# Scan shift: a tile chain cut, and two of the top's own chains crossed
+python3 tests/cases/scan_fault.py build/kb_tile/place.v build/kb_tile/scan_chains.txt \
+  "$scratch/scan_cut_tile.v" cut 5 > "$scratch/scan_cut_tile.txt"
+expect_failure scan_shift_cut "SCAN SHIFT FAIL" \
+  make --no-print-directory tile-scan-shift kb_tile_SHIFT_NETLIST="$scratch/scan_cut_tile.v" SHIFT_DIR="$scratch/scan_cut"
+python3 tests/cases/scan_fault.py build/kb_top/place.v build/kb_top/scan_chains.txt \
+  "$scratch/scan_swap_top.v" swap 210 230 > "$scratch/scan_swap_top.txt"
+expect_failure scan_shift_swap "SCAN SHIFT FAIL" \
+  make --no-print-directory top-scan-shift kb_top_SHIFT_NETLIST="$scratch/scan_swap_top.v" SHIFT_DIR="$scratch/scan_swap"
+
+echo "$failures of 6 bad-input checks misbehaved"
 [ "$failures" -eq 0 ]
