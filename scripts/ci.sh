@@ -57,6 +57,7 @@ run top_equiv make top-equiv THREADS="$threads"
 run tile_floorplan make tile-check-floorplan
 run top_floorplan make top-check-floorplan
 run slack python3 scripts/check_slack.py kb_tile kb_top
+run bumps diff <(tail -n +3 signoff/kb_top.bumps.toml) build/kb_top/bumps.toml
 run fourstate make fourstate
 run tile_scan_shift make tile-scan-shift
 run top_scan_shift make top-scan-shift

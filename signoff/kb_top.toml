@@ -1,4 +1,4 @@
-include = "signoff/kb_top.limits.toml"
+include = ["signoff/kb_top.limits.toml", "signoff/kb_top.bumps.toml"]
 design = "designs/kb_top.json"
 patience = 4
 
