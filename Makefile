@@ -223,8 +223,8 @@ include tools/equiv/equiv.mk
 SCAN_HOLD := scan_en=0
 SCAN_OUTPUTS := scan_out
 
-kb_tile_LAST_STAGE := $(BUILD)/kb_tile/place.odb
-kb_tile_LAST_NETLIST := $(BUILD)/kb_tile/place.v
+kb_tile_LAST_STAGE := $(BUILD)/kb_tile/final.odb
+kb_tile_LAST_NETLIST := $(BUILD)/kb_tile/final.v
 kb_tile_CLOCKS := clk
 
 kb_top_LAST_STAGE := $(BUILD)/kb_top/place.odb

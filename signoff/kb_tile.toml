@@ -2,10 +2,14 @@ include = "signoff/kb_tile.limits.toml"
 design = "designs/kb_tile.json"
 patience = 3
 
+# A whole run can read a copy of the layout by -D layout=FOLDER
+[vars]
+layout = "build/kb_tile"
+
 [files]
-synth = "build/kb_tile/synth.v"
-def = "build/kb_tile/final.def"
-gds = "build/kb_tile/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -29,3 +33,8 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "constant_output"
+names = ["key_tag[1]", "key_tag[9]", "key_tag[17]"]
+reason = "the segment bit of a segment 0 tag is 0 by definition (interface document, Key layout)"
