@@ -81,3 +81,23 @@ empty until a level is routed.
      -
      -
      - `r06 <r06_mutants.rst>`_
+   * - r07
+     - kb_tile
+     - routed and extracted
+     - 19.7
+     - 0
+     - 25.8
+     - 3 tracks
+     - 0
+     - 7,276
+     - `r07 <r07_tile_route.rst>`_
+   * - r08
+     - kb_tile
+     - sign-off timing, routed
+     - 21.8
+     - 0
+     - 9.0 (FF)
+     -
+     -
+     -
+     - `r07 <r07_tile_route.rst>`_
