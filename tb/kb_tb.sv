@@ -11,6 +11,7 @@ module kb_tb;
   localparam int LATENCY = 8;
   localparam int DEPTH = 16;
   localparam int ALTERNATIVES = 3;
+  localparam int LEAN_ENTRIES = 4;
   localparam real REG_PERIOD_NS = 4.0;
   localparam int RST_MIN_NS = 24;
   localparam int REG_RST_MIN_NS = 16;
@@ -66,6 +67,7 @@ module kb_tb;
   int container_style = 0;
   int class_pool[$];
   int port_pool[$];
+  int crossbar_next[MAX_LANES];
 
   // Scoreboard, one slot for each header edge still in the pipeline
   int core_edges = 0;
@@ -79,6 +81,11 @@ module kb_tb;
   lane_key_t sb_key[DEPTH][ALTERNATIVES][KEY_LANES];
   logic [15:0] sb_must[DEPTH][ALTERNATIVES][TILES];
   logic [15:0] sb_may[DEPTH][TILES];
+
+  // Crossbar coverage: bits of each container seen at 1 and at 0 in each slot of each lane
+  bit report_coverage = 1'b0;
+  logic [15:0] seen_one[TILES][MAX_LANES][SLOTS][CONTAINERS];
+  logic [15:0] seen_zero[TILES][MAX_LANES][SLOTS][CONTAINERS];
 
   // Sticky status that must be set and that may be set, for each tile
   logic [15:0] status_must[TILES];
@@ -161,6 +168,44 @@ module kb_tb;
 
   // Scoreboard
 
+  function automatic void note_coverage(header_t header, kb_model source);
+    for (int t = 0; t < TILES; t++)
+      for (int l = 0; l < LANES; l++) begin
+        lane_key_t key;
+        profile_t entry;
+        key = source.keys[t*LANES + l];
+        if (!key.valid0)
+          continue;
+        entry = source.tile[t].profile[l][source.tile[t].class_map[l][header.packet_class][3:0]];
+        for (int s = 0; s < (key.valid1 ? SLOTS : 3); s++) begin
+          logic [5:0] select;
+          logic [15:0] bits;
+          logic [15:0] value;
+          select = entry.selects[6*s +: 6];
+          bits = nibble_bits(entry.masks[4*s +: 4]);
+          value = container_of(header, select);
+          seen_one[t][l][s][select] |= value & bits;
+          seen_zero[t][l][s][select] |= ~value & bits;
+        end
+      end
+  endfunction
+
+  // One line for each tile, lane and slot: the containers whose every bit was seen at 0 and at 1
+  function automatic void print_coverage();
+    int full;
+    full = 0;
+    for (int t = 0; t < TILES; t++)
+      for (int l = 0; l < LANES; l++)
+        for (int s = 0; s < SLOTS; s++) begin
+          logic [CONTAINERS-1:0] shown;
+          for (int c = 0; c < CONTAINERS; c++)
+            shown[c] = (seen_one[t][l][s][c] & seen_zero[t][l][s][c]) == 16'hFFFF;
+          full += $countones(shown);
+          $display("coverage tile %0d lane %0d slot %0d containers %h", t, l, s, shown);
+        end
+    $display("coverage %0d of %0d", full, TILES * LANES * SLOTS * CONTAINERS);
+  endfunction
+
   function automatic void add_alternative(int slot, kb_model source);
     int alternative;
     alternative = sb_alternatives[slot];
@@ -171,6 +216,8 @@ module kb_tb;
       fail($sformatf("stimulus reached a table word that was never written (header edge %0d)", sb_edge[slot]));
     for (int k = 0; k < KEY_LANES; k++)
       sb_key[slot][alternative][k] = source.keys[k];
+    if (report_coverage && alternative == 0 && sb_header[slot].valid)
+      note_coverage(sb_header[slot], source);
     for (int t = 0; t < TILES; t++) begin
       sb_must[slot][alternative][t] = source.event_must[t];
       sb_may[slot][t] |= source.event_may[t];
@@ -730,6 +777,48 @@ module kb_tb;
     return ids;
   endfunction
 
+  // Crossbar profiles: index k puts container (k + 5*slot + 8*lane) mod 40 into each
+  // slot, so that 40 consecutive indices bring every container into every slot of a
+  // lane, and the lanes differ in every entry
+  function automatic logic [47:0] crossbar_ids(int lane, int index, int fields);
+    logic [47:0] ids;
+    ids = '0;
+    for (int slot = 0; slot < fields; slot++)
+      ids[6*slot +: 6] = 6'(1 + (index + 5 * slot + 8 * lane) % CONTAINERS);
+    return ids;
+  endfunction
+
+  // First crossbar index of each run, so that the runs together reach all 40
+  function automatic int crossbar_base();
+    case (test_name)
+      "workload": return 0;
+      "parity": return 19;
+      "lane_toggle": return 24;
+      "reset_traffic": return 28;
+      "reset_min": return seed % 2 == 1 ? 32 : 36;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic write_crossbar_profile(logic [3:0] target, int lane, int entry);
+    write_profile(target, lane, entry, crossbar_ids(lane, crossbar_next[lane], SLOTS), 1'b1, rng.below(4), rng.below(8));
+    crossbar_next[lane]++;
+  endtask
+
+  // Slots 0 to 3 staged tile by tile and the rest in every tile at once, so that
+  // one commit gives each tile its own entry
+  task automatic write_tile_profiles(int lane, int entry, int index);
+    logic [47:0] ids;
+    ids = crossbar_ids(lane, index, SLOTS);
+    for (int t = 0; t < TILES; t++) begin
+      logic [47:0] tile_ids;
+      tile_ids = crossbar_ids(lane, index + CONTAINERS - 3 * t, 4);
+      reg_write(tile_address(t, ADDR_STAGE0), {rng.word() & 32'hFF00_0000, tile_ids[23:0]});
+    end
+    reg_write(tile_address(ALL, ADDR_STAGE1), {2'b00, 3'(rng.below(8)), 2'(rng.below(4)), 1'b1, ids[47:24]});
+    reg_write(tile_address(ALL, ADDR_COMMIT), {26'd0, lane[1:0], entry[3:0]});
+  endtask
+
   // Range fields that differ from tile to tile, so that a swapped tile shows
   function automatic logic [5:0] tile_range_field(int t);
     logic [5:0] fields[TILES] = '{6'd41, 6'd2, 6'd55, 6'd0, 6'd45, 6'd40, 6'd63, 6'd20};
@@ -750,15 +839,16 @@ module kb_tb;
       port_pool.push_back(p);
   endtask
 
-  // Lean bring-up: every range word, the ports and classes in the pools, two profiles a lane
-  task automatic bring_up_lean(bit two_segments);
+  // Lean bring-up: every range word, the ports and classes in the pools, four
+  // crossbar profiles a lane, each named by a class
+  task automatic bring_up_lean();
     write_ranges(ALL);
     write_port_classes(ALL, port_pool.size());
     for (int l = 0; l < LANES; l++) begin
-      write_profile(ALL, l, 0, random_ids(8), two_segments, rng.below(4), rng.below(8));
-      write_profile(ALL, l, 1, random_ids(two_segments ? 8 : 3), two_segments, rng.below(4), rng.below(8));
+      for (int e = 0; e < LEAN_ENTRIES; e++)
+        write_crossbar_profile(ALL, l, e);
       foreach (class_pool[i])
-        reg_write(tile_address(ALL, map_offset(l, class_pool[i])), 32'h10 | rng.below(2));
+        reg_write(tile_address(ALL, map_offset(l, class_pool[i])), 32'h10 | (i + l) % LEAN_ENTRIES);
     end
     write_range_fields();
     reg_write(tile_address(ALL, ADDR_STATUS), 32'hFFFF);
@@ -837,16 +927,14 @@ module kb_tb;
     container_style = 0;
     write_ranges(ALL);
     write_port_classes(ALL, PORTS);
-    for (int l = 0; l < LANES; l++) begin
-      for (int e = 0; e < 2; e++)
-        write_profile(ALL, l, e, random_ids(8), 1'b1, rng.below(4), rng.below(8));
-      for (int c = 0; c < CLASSES; c++)
-        reg_write(tile_address(ALL, map_offset(l, c)), 32'h10 | (c % 3 == 2 && l == 0 ? 4 : c % 2));
-    end
 
-    // Entry 4 of lane 0 differs from tile to tile
-    for (int t = 0; t < TILES; t++)
-      write_profile(t, 0, 4, random_ids(8), 1'b1, rng.below(4), rng.below(8));
+    // Every entry of every lane, and every class
+    for (int l = 0; l < LANES; l++) begin
+      for (int e = 0; e < ENTRIES; e++)
+        write_crossbar_profile(ALL, l, e);
+      for (int c = 0; c < CLASSES; c++)
+        reg_write(tile_address(ALL, map_offset(l, c)), 32'h10 | (c + 7 * l) % ENTRIES);
+    end
     write_range_fields();
     reg_write(tile_address(ALL, ADDR_STATUS), 32'hFFFF);
     enable_lanes(ALL, (1 << LANES) - 1);
@@ -862,6 +950,20 @@ module kb_tb;
     window_cycles_armed = 1200;
     traffic_percent = 100;
     wait (window_last > 0 && core_edges > window_last);
+
+    // Entries rewritten under traffic: three more crossbar profiles a lane, and
+    // one entry a lane that differs from tile to tile
+    for (int i = 0; i < 3; i++)
+      for (int l = 0; l < LANES; l++)
+        write_crossbar_profile(ALL, l, (3 * i + 5 * l) % ENTRIES);
+    for (int l = 0; l < LANES; l++)
+      write_tile_profiles(l, (4 + 5 * l) % ENTRIES, (4 + 5 * l) % ENTRIES);
+
+    // Every class map word again, with its parity bit the other way
+    for (int l = 0; l < LANES; l++)
+      for (int c = 0; c < CLASSES; c++)
+        reg_write(tile_address(ALL, map_offset(l, c)), 32'h10 | (((c + 7 * l) % ENTRIES) ^ 1));
+    wait_core(200);
     drain();
     check_status_all();
     $display("FIGURE key_rate_pct %0d", window_keys * 100 / (window_cycles_armed * KEY_LANES));
@@ -888,6 +990,7 @@ module kb_tb;
     int other;
     int lane;
     int entry;
+    logic [31:0] value;
     t = rng.below(TILES);
     other = (t + 1 + rng.below(TILES - 1)) % TILES;
 
@@ -1010,104 +1113,113 @@ module kb_tb;
     reg_write(tile_address(0, ADDR_RANGE_FIELD), 32'd58);
     reg_check(tile_address(ALL, ADDR_RANGE_FIELD));
     reg_check(tile_address(t == 0 ? 3 : t, ADDR_RANGE_FIELD));
+
+    // Every read data bit at 0 and at 1 from every tile
+    value = rng.word();
+    reg_write(tile_address(ALL, ADDR_RANGE + 14), value);
+    reg_write(tile_address(ALL, ADDR_RANGE + 15), ~value);
+    for (int tile = 0; tile < TILES; tile++) begin
+      reg_check(tile_address(tile, ADDR_RANGE + 14));
+      reg_check(tile_address(tile, ADDR_RANGE + 15));
+    end
   endtask
 
   task automatic plant_bad_word(logic [3:0] target, logic [11:0] offset, logic [31:0] data);
     logic [31:0] control;
-    control = {23'd0, 1'b1, 5'd0, model.tile[target].lane_enable};
+    control = {23'd0, 1'b1, 5'd0, model.tile[target == ALL ? 0 : target].lane_enable};
     reg_write(tile_address(target, ADDR_CONTROL), control);
     reg_write(tile_address(target, offset), data);
     reg_write(tile_address(target, ADDR_CONTROL), control & 32'hFF);
   endtask
 
-  // Bad word in use by traffic: sticky set, stays set, write 0 leaves it, write 1 clears it
-  task automatic sticky_sequence(logic [3:0] target, logic [11:0] offset, logic [31:0] good, int status_bit);
+  // Bad words in use by traffic: every tile's STATUS is set
+  task automatic traffic_status_all();
     wait_core(40);
-    reg_check(tile_address(target, ADDR_STATUS));
-    reg_write(tile_address(target, offset), good);
-    reg_check(tile_address(target, ADDR_STATUS));
-    reg_write(tile_address(target, ADDR_STATUS), ~(32'd1 << status_bit));
-    reg_check(tile_address(target, ADDR_STATUS));
-    reg_write(tile_address(target, ADDR_STATUS), 32'd1 << status_bit);
-    reg_check(tile_address(target, ADDR_STATUS));
+    check_status_all();
+  endtask
+
+  // After the repair the bits stay set, a write of 0 leaves them and a write of 1 clears them
+  task automatic clear_sequence(logic [15:0] bits);
+    reg_check(tile_address(rng.below(TILES), ADDR_STATUS));
+    reg_write(tile_address(ALL, ADDR_STATUS), ~{16'd0, bits});
+    reg_check(tile_address(rng.below(TILES), ADDR_STATUS));
+    reg_write(tile_address(ALL, ADDR_STATUS), {16'd0, bits});
   endtask
 
   task automatic run_parity();
-    int tiles[6];
-    int lane;
+    int tiles[2];
+    int all_lanes;
+    int planted[MAX_LANES];
+    logic [15:0] bits;
     logic [31:0] word;
-    logic [47:0] ids;
-    for (int i = 0; i < 6; i++)
-      tiles[i] = i;
-    for (int i = 5; i > 0; i--) begin
-      int j;
-      int swap;
-      j = rng.below(i + 1);
-      swap = tiles[i];
-      tiles[i] = tiles[j];
-      tiles[j] = swap;
-    end
+    all_lanes = (1 << LANES) - 1;
+    tiles[0] = rng.below(TILES);
+    tiles[1] = (tiles[0] + 1 + rng.below(TILES - 1)) % TILES;
     set_pools(4, 4);
     container_style = 1;
-    bring_up_lean(1'b1);
-    enable_lanes(ALL, (1 << LANES) - 1);
+    bring_up_lean();
+    enable_lanes(ALL, all_lanes);
     traffic_percent = 70;
 
-    // Class map word
-    lane = rng.below(LANES);
-    word = model.tile[tiles[0]].class_map[lane][class_pool[1]];
-    plant_bad_word(tiles[0], map_offset(lane, class_pool[1]), word);
-    sticky_sequence(tiles[0], map_offset(lane, class_pool[1]), word, lane);
+    // In every tile at once, a bad class map word and a bad profile entry in each lane
+    bits = '0;
+    reg_write(tile_address(ALL, ADDR_CONTROL), 32'h100 | all_lanes);
+    for (int l = 0; l < LANES; l++) begin
+      planted[l] = model.tile[0].class_map[l][class_pool[2]][3:0];
+      reg_write(tile_address(ALL, map_offset(l, class_pool[1])), model.tile[0].class_map[l][class_pool[1]]);
+      write_profile(ALL, l, planted[l], random_ids(8), 1'b1, rng.below(4), rng.below(8));
+      bits |= 16'(1 << l) | 16'(1 << (STATUS_PROFILE + l));
+    end
+    reg_write(tile_address(ALL, ADDR_CONTROL), all_lanes);
+    traffic_status_all();
+    for (int l = 0; l < LANES; l++) begin
+      reg_write(tile_address(ALL, map_offset(l, class_pool[1])), model.tile[0].class_map[l][class_pool[1]]);
+      write_crossbar_profile(ALL, l, planted[l]);
+    end
+    clear_sequence(bits);
 
-    // Profile entry
-    lane = rng.below(LANES);
-    ids = random_ids(8);
-    reg_write(tile_address(tiles[1], ADDR_CONTROL), 32'h100 | ((1 << LANES) - 1));
-    write_profile(tiles[1], lane, 0, ids, 1'b1, 2'd3, 3'd6);
-    reg_write(tile_address(tiles[1], ADDR_CONTROL), (1 << LANES) - 1);
-    wait_core(40);
-    reg_check(tile_address(tiles[1], ADDR_STATUS));
-    write_profile(tiles[1], lane, 0, ids, 1'b1, 2'd3, 3'd6);
-    reg_check(tile_address(tiles[1], ADDR_STATUS));
-    reg_write(tile_address(tiles[1], ADDR_STATUS), 32'd1 << (STATUS_PROFILE + lane));
-    reg_check(tile_address(tiles[1], ADDR_STATUS));
-
-    // Range word and port class word drop both lanes
-    plant_bad_word(tiles[2], ADDR_RANGE + 9, model.tile[tiles[2]].range_word[9]);
-    sticky_sequence(tiles[2], ADDR_RANGE + 9, model.tile[tiles[2]].range_word[9], STATUS_RANGE);
-    plant_bad_word(tiles[3], ADDR_PORT_CLASS + port_pool[2], model.tile[tiles[3]].port_class[port_pool[2]]);
-    sticky_sequence(tiles[3], ADDR_PORT_CLASS + port_pool[2], model.tile[tiles[3]].port_class[port_pool[2]], STATUS_PORT);
+    // Range word and port class word in every tile drop every lane
+    word = model.tile[0].range_word[9];
+    plant_bad_word(ALL, ADDR_RANGE + 9, word);
+    traffic_status_all();
+    reg_write(tile_address(ALL, ADDR_RANGE + 9), word);
+    clear_sequence(16'(1 << STATUS_RANGE));
+    word = model.tile[0].port_class[port_pool[2]];
+    plant_bad_word(ALL, ADDR_PORT_CLASS + port_pool[2], word);
+    traffic_status_all();
+    reg_write(tile_address(ALL, ADDR_PORT_CLASS + port_pool[2]), word);
+    clear_sequence(16'(1 << STATUS_PORT));
 
     // Register reads of bad words, in a tile with its lanes disabled
-    reg_write(tile_address(tiles[4], ADDR_CONTROL), 32'h100);
-    reg_write(tile_address(tiles[4], map_offset(LANES - 1, 50)), 32'h1F);
-    reg_write(tile_address(tiles[4], ADDR_PORT_CLASS + 60), 32'hA5);
-    reg_write(tile_address(tiles[4], ADDR_RANGE + 3), model.tile[tiles[4]].range_word[3]);
-    write_profile(tiles[4], 0, 1, random_ids(8), 1'b1, 2'd1, 3'd1);
-    reg_write(tile_address(tiles[4], ADDR_CONTROL), 32'h0);
-    reg_write(tile_address(tiles[4], ADDR_STATUS), 32'hFFFF);
-    reg_check(tile_address(tiles[4], map_offset(LANES - 1, 50)));
-    reg_check(tile_address(tiles[4], ADDR_PORT_CLASS + 60));
-    reg_check(tile_address(tiles[4], ADDR_RANGE + 3));
-    reg_check(tile_address(tiles[4], profile_offset(0, 1, 2)));
-    reg_check(tile_address(tiles[4], ADDR_STATUS));
-    reg_write(tile_address(tiles[4], ADDR_RANGE + 3), model.tile[tiles[4]].range_word[3]);
-    reg_write(tile_address(tiles[4], ADDR_STATUS), 32'hFFFF);
+    reg_write(tile_address(tiles[0], ADDR_CONTROL), 32'h100);
+    reg_write(tile_address(tiles[0], map_offset(LANES - 1, 50)), 32'h1F);
+    reg_write(tile_address(tiles[0], ADDR_PORT_CLASS + 60), 32'hA5);
+    reg_write(tile_address(tiles[0], ADDR_RANGE + 3), model.tile[tiles[0]].range_word[3]);
+    write_profile(tiles[0], 0, 1, random_ids(8), 1'b1, 2'd1, 3'd1);
+    reg_write(tile_address(tiles[0], ADDR_CONTROL), 32'h0);
+    reg_write(tile_address(tiles[0], ADDR_STATUS), 32'hFFFF);
+    reg_check(tile_address(tiles[0], map_offset(LANES - 1, 50)));
+    reg_check(tile_address(tiles[0], ADDR_PORT_CLASS + 60));
+    reg_check(tile_address(tiles[0], ADDR_RANGE + 3));
+    reg_check(tile_address(tiles[0], profile_offset(0, 1, 2)));
+    reg_check(tile_address(tiles[0], ADDR_STATUS));
+    reg_write(tile_address(tiles[0], ADDR_RANGE + 3), model.tile[tiles[0]].range_word[3]);
+    reg_write(tile_address(tiles[0], ADDR_STATUS), 32'hFFFF);
 
     // A bad port class word that traffic has read must not show again after repair
-    plant_bad_word(tiles[5], ADDR_PORT_CLASS + port_pool[0], model.tile[tiles[5]].port_class[port_pool[0]]);
+    plant_bad_word(tiles[1], ADDR_PORT_CLASS + port_pool[0], model.tile[tiles[1]].port_class[port_pool[0]]);
     wait_core(30);
-    reg_check(tile_address(tiles[5], ADDR_STATUS));
-    reg_write(tile_address(tiles[5], ADDR_CONTROL), 32'h0);
+    reg_check(tile_address(tiles[1], ADDR_STATUS));
+    reg_write(tile_address(tiles[1], ADDR_CONTROL), 32'h0);
     traffic_percent = 0;
-    reg_write(tile_address(tiles[5], ADDR_PORT_CLASS + port_pool[0]), model.tile[tiles[5]].port_class[port_pool[0]]);
-    reg_write(tile_address(tiles[5], ADDR_STATUS), 32'hFFFF);
-    reg_write(tile_address(tiles[5], ADDR_CONTROL), 32'h1 << rng.below(LANES));
+    reg_write(tile_address(tiles[1], ADDR_PORT_CLASS + port_pool[0]), model.tile[tiles[1]].port_class[port_pool[0]]);
+    reg_write(tile_address(tiles[1], ADDR_STATUS), 32'hFFFF);
+    reg_write(tile_address(tiles[1], ADDR_CONTROL), 32'h1 << rng.below(LANES));
     wait_core(20);
-    reg_check(tile_address(tiles[5], ADDR_STATUS));
+    reg_check(tile_address(tiles[1], ADDR_STATUS));
     traffic_percent = 70;
     wait_core(30);
-    reg_check(tile_address(tiles[5], ADDR_STATUS));
+    reg_check(tile_address(tiles[1], ADDR_STATUS));
     drain();
     check_status_all();
   endtask
@@ -1119,7 +1231,7 @@ module kb_tb;
     all_lanes = (1 << LANES) - 1;
     set_pools(6, 6);
     container_style = 1;
-    bring_up_lean(1'b1);
+    bring_up_lean();
     enable_lanes(ALL, all_lanes);
     traffic_percent = 100;
     wait_core(20);
@@ -1272,7 +1384,7 @@ module kb_tb;
     int t;
     set_pools(4, 4);
     container_style = 1;
-    bring_up_lean(1'b1);
+    bring_up_lean();
     reg_write(ADDR_SCRATCH, rng.word());
     enable_lanes(ALL, (1 << LANES) - 1);
     traffic_percent = 90;
@@ -1333,7 +1445,7 @@ module kb_tb;
   task automatic run_reset_min();
     set_pools(4, 4);
     container_style = 1;
-    bring_up_lean(1'b1);
+    bring_up_lean();
     enable_lanes(ALL, (1 << LANES) - 1);
     for (int round = 0; round < 4; round++) begin
       int choice;
@@ -1514,6 +1626,7 @@ module kb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     verbose = $test$plusargs("verbose");
+    report_coverage = $test$plusargs("coverage");
     clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     reg_phase_ns = 1.013 + 0.097 * (seed % 11);
@@ -1523,6 +1636,8 @@ module kb_tb;
     read_plusargs();
     rng = new(seed);
     model = new(LANES);
+    for (int l = 0; l < MAX_LANES; l++)
+      crossbar_next[l] = crossbar_base();
     for (int t = 0; t < TILES; t++) begin
       status_must[t] = '0;
       status_may[t] = '0;
@@ -1530,6 +1645,13 @@ module kb_tb;
     end
     for (int slot = 0; slot < DEPTH; slot++)
       sb_used[slot] = 1'b0;
+    for (int t = 0; t < TILES; t++)
+      for (int l = 0; l < MAX_LANES; l++)
+        for (int s = 0; s < SLOTS; s++)
+          for (int c = 0; c < CONTAINERS; c++) begin
+            seen_one[t][l][s][c] = '0;
+            seen_zero[t][l][s][c] = '0;
+          end
     check_model_examples();
     fork
       run_core_clock();
@@ -1537,7 +1659,7 @@ module kb_tb;
     join_none
     initial_reset();
 
-    watchdog_ns = test_name == "workload" ? 20000.0 : 12000.0;
+    watchdog_ns = test_name == "workload" ? 32000.0 : 12000.0;
     fork
       begin
         #(watchdog_ns);
@@ -1559,6 +1681,8 @@ module kb_tb;
 
     drain();
     $display("keys checked %0d, core edges %0d, register edges %0d", keys_checked, core_edges, reg_edges);
+    if (report_coverage)
+      print_coverage();
     if (errors == 0)
       $display("BENCH PASS");
     $finish;
