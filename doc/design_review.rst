@@ -6,7 +6,9 @@ by reviewers who had no part in it. They worked concrete cases through it
 and reported only faults that they could show. A second review of the
 plan later added the cases R2-1 to R2-5. Each row gives the failing case,
 its severity, the fix and what covers it. Bench runs are named by their
-``+test`` plusarg.
+``+test`` plusarg. A planted fault is a patch in ``tests/faults/`` that
+puts the reviewed fault back into a copy of the RTL; the sign-off
+configuration of the top lists each one, and each must fail the bench.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,9 @@ its severity, the fix and what covers it. Bench runs are named by their
      - The gate is open during the tile's local reset and while any valid
        bit of the lane is set. The enable acts only on the valid entering
        S2, so a disabled lane drains in four cycles.
-     - ``lane_toggle``, ``reset_traffic`` and ``reset_min`` runs
+     - ``lane_toggle``, ``reset_traffic`` and ``reset_min`` runs; the planted
+       fault ``f1_lane_gate_reset`` fails ``reset_min``, which starts from
+       random flip-flop contents
    * - 2
      - The range unit compared a whole container, so a 12-bit VLAN ID of
        150 in a container that also holds PCP 5 (0xA096) missed the range
@@ -35,7 +39,7 @@ its severity, the fix and what covers it. Bench runs are named by their
      - The range field is a catalogue ID, expanded into a container select
        and nibble mask, and the bounds apply to the masked value.
      - ``profiles`` run (boundary ranges on fields that share their
-       container)
+       container); the planted fault ``f2_range_unmasked`` fails it
    * - 3
      - With a fixed concatenation the metadata sat in segment 1, which a
        one-segment profile never sends, so two such profiles with different
@@ -76,7 +80,8 @@ its severity, the fix and what covers it. Bench runs are named by their
        and by every commit. A commit with a clear flag writes nothing and
        sets a status bit.
      - ``reset_traffic`` run (a core reset between staging writes) and
-       ``reset_transfer`` run
+       ``reset_transfer`` run; the planted fault ``f6_commit_unflagged``
+       fails ``reset_traffic``
    * - 7
      - 7,800 scan flip-flops at 0.3645 um2 leave too little area in an
        84 x 105 um tile for the other 28,200 cells.
@@ -118,7 +123,8 @@ its severity, the fix and what covers it. Bench runs are named by their
        is open, which covers a draining packet. The RTL was built this way
        from the start.
      - ``lane_toggle`` run (the last enabled lane disabled with packets in
-       flight, every key checked against the model)
+       flight, every key checked against the model); the planted fault
+       ``r2_1_shared_gate`` fails it
    * - R2-2
      - Software writes the class map only for the classes in use. An
        unused class then reads power-up contents, and about one in four
@@ -138,7 +144,8 @@ its severity, the fix and what covers it. Bench runs are named by their
        of a write made just before the reset: table words are written, and
        writes to every other register are acknowledged and discarded.
      - ``reset_transfer`` run (a core reset at each offset of a lane-enable
-       write leaves the lane disabled)
+       write leaves the lane disabled); the planted fault
+       ``r2_3_replay_performed`` fails it
    * - R2-4
      - A bad port class word is read, all lanes are disabled, the word is
        repaired and the status cleared. Enabling a lane then counts the
@@ -147,7 +154,8 @@ its severity, the fix and what covers it. Bench runs are named by their
      - minor
      - A lookup-valid bit travels with the shared results, and shared parity
        is counted only where it is set.
-     - ``parity`` run (the stale port class case)
+     - ``parity`` run (the stale port class case); the planted fault
+       ``r2_4_parity_unqualified`` fails it
    * - R2-5
      - A one-segment profile with fields in slots 0 and 5 names only two
        fields, so a count of fields accepts it, and every key loses the field
@@ -155,4 +163,6 @@ its severity, the fix and what covers it. Bench runs are named by their
      - serious
      - The write path refuses a one-segment profile that names a field in
        any of slots 3 to 7, and sets STATUS bit 13.
-     - ``profiles`` run (a field in slot 5, and four fields)
+     - ``profiles`` run (exactly two fields, in slots 0 and 5, and four
+       fields); the planted fault ``r2_5_field_count`` fails it at every
+       seed tried

@@ -1335,8 +1335,9 @@ module kb_tb;
       directed.push_back(boundary_header());
     wait_core(60);
 
-    // Refused one-segment commits while traffic runs: a field in slot 5, and four fields
-    write_profile(ALL, 0, 0, random_ids(3) | (48'd20 << 30), 1'b0, 2'd1, 3'd3);
+    // Refused one-segment commits while traffic runs: exactly two fields, in
+    // slots 0 and 5, and then four fields
+    write_profile(ALL, 0, 0, 48'(1 + rng.below(63)) | (48'd20 << 30), 1'b0, 2'd1, 3'd3);
     check_status_all();
     write_profile(ALL, 1, 1, random_ids(3) | (48'd7 << 18), 1'b0, 2'd0, 3'd1);
     reg_check(tile_address(rng.below(TILES), ADDR_STATUS));
