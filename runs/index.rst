@@ -73,7 +73,7 @@ empty until a level is routed.
      - `r04 <r04_top_placement.rst>`_
    * - r06
      - kb_top
-     - mutants on the RTL
+     - bench and mutants on the RTL
      -
      -
      -
