@@ -163,7 +163,8 @@ help:
 # final stage writes final.odb, final.def, final.v and final.spef; the GDS
 # merge and the picture read final.def.
 CELL_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-route_stage_files = flow/lib/common.tcl flow/lib/report.tcl flow/lib/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+route_stage_files = flow/lib/common.tcl flow/lib/report.tcl flow/lib/clock_report.tcl flow/lib/regions.tcl \
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/clock_balance.tcl)
 
 define route_rules
 $(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb FORCE
@@ -208,6 +209,18 @@ tile-gds: $(BUILD)/kb_tile/final.gds
 tile-routed-picture: $(BUILD)/kb_tile/reports/routed.png
 tile: tile-gds tile-routed-picture
 
+# The top merges the routed tile's GDS into its own
+kb_top_BLOCK_GDS := $(BUILD)/kb_tile/final.gds
+$(eval $(call route_rules,kb_top))
+
+.PHONY: top-cts top-route top-final top-gds top-routed-picture
+top-cts: $(BUILD)/kb_top/cts.odb
+top-route: $(BUILD)/kb_top/route.odb
+top-final: $(BUILD)/kb_top/final.odb
+top-gds: $(BUILD)/kb_top/final.gds
+top-routed-picture: $(BUILD)/kb_top/reports/routed.png
+top: top-gds top-routed-picture
+
 help: help-route
 help-route:
 	@echo "make tile-cts        clock tree, port budgets on it, setup and hold repair"
@@ -215,6 +228,11 @@ help-route:
 	@echo "make tile-final      fillers, router check, final views, extraction and routed reports"
 	@echo "make tile-gds        GDS of the routed tile (build/kb_tile/final.gds)"
 	@echo "make tile-routed-picture  picture of the routed tile"
+	@echo "make top-cts         clock trunk, leaf trees and tile clock pins, setup and hold repair"
+	@echo "make top-route       global route, repair on its wires, detailed route"
+	@echo "make top-final       fillers, router check, final views, extraction and routed reports"
+	@echo "make top-gds         GDS of the routed top with the tile's GDS merged (build/kb_top/final.gds)"
+	@echo "make top-routed-picture  picture of the routed top"
 
 # Equivalence: the last netlist of each level against its RTL, with scan held off.
 # The top keeps its hardened tiles boxed on both sides.
@@ -227,8 +245,8 @@ kb_tile_LAST_STAGE := $(BUILD)/kb_tile/final.odb
 kb_tile_LAST_NETLIST := $(BUILD)/kb_tile/final.v
 kb_tile_CLOCKS := clk
 
-kb_top_LAST_STAGE := $(BUILD)/kb_top/place.odb
-kb_top_LAST_NETLIST := $(BUILD)/kb_top/place.v
+kb_top_LAST_STAGE := $(BUILD)/kb_top/final.odb
+kb_top_LAST_NETLIST := $(BUILD)/kb_top/final.v
 kb_top_CLOCKS := clk reg_clk
 
 .PHONY: tile-equiv top-equiv help-equiv
@@ -325,3 +343,46 @@ help-sims:
 	@echo "make fourstate       RTL of kb_top from X through both resets: control outputs known (build/sims/fourstate)"
 	@echo "make tile-scan-shift shift a sequence through every chain of the tile's last netlist (build/sims/scan_kb_tile)"
 	@echo "make top-scan-shift  the same at the top, with the tile's netlist in each tile (build/sims/scan_kb_top)"
+
+# Flat timing: the top's last netlist with the tile's routed netlist in every
+# tile instance and each level's parasitics, one sta session for each mode and
+# corner, two sessions at a time
+FLAT := $(BUILD)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_TOP_NETLIST ?= $(kb_top_LAST_NETLIST)
+FLAT_TOP_SPEF ?= $(FLAT_TOP_NETLIST:.v=.spef)
+FLAT_TILE_NETLIST ?= $(kb_tile_LAST_NETLIST)
+FLAT_TILE_SPEF ?= $(FLAT_TILE_NETLIST:.v=.spef)
+FLAT_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
+flat_env = FLAT_DIR=$(FLAT) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_CLOCK=clk FLAT_TREE_SINKS=200
+
+.PHONY: flat-timing help-flat
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/*.tsv $(FLAT)/*.log $(FLAT)/times.txt $(FLAT)/report.txt $(FLAT)/summary.json
+	@for corner in $(FLAT_CORNERS); do \
+	  echo "flat timing: $$corner, modes $(FLAT_MODES)"; start=$$SECONDS; \
+	  for mode in $(FLAT_MODES); do \
+	    $(flat_env) FLAT_STEP=session FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      sta -threads $(FLAT_THREADS) -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; echo "$$corner: $$((SECONDS - start)) s" | tee -a $(FLAT)/times.txt; \
+	done
+	@$(flat_env) FLAT_STEP=report tclsh scripts/flat_timing.tcl
+
+# Static IR drop of each rail at each tile instance, from the whole sign-off
+# runs of both levels
+IR_TILE_RUN ?= $(BUILD)/signoff/kb_tile
+IR_TOP_RUN ?= $(BUILD)/signoff/kb_top
+
+.PHONY: ir-report
+ir-report:
+	python3 scripts/ir_report.py --tile $(IR_TILE_RUN) --top $(IR_TOP_RUN) --out $(BUILD)/ir
+
+help: help-flat
+help-flat:
+	@echo "make flat-timing     time the top flat with every tile copy, each mode at SS and FF (build/flat)"
+	@echo "make ir-report       IR drop of each rail at each tile instance, top and tile added, at 1.25 x power (build/ir)"

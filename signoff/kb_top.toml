@@ -2,10 +2,14 @@ include = ["signoff/kb_top.limits.toml", "signoff/kb_top.bumps.toml"]
 design = "designs/kb_top.json"
 patience = 4
 
+# A whole run can read a copy of the layout by -D layout=FOLDER
+[vars]
+layout = "build/kb_top"
+
 [files]
-synth = "build/kb_top/synth.v"
-def = "build/kb_top/final.def"
-gds = "build/kb_top/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "kb_tile"

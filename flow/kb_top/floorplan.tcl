@@ -50,14 +50,15 @@ foreach layer_name $tile_pin_layers {
 }
 
 # Outline. Channels are rounded down to the placement steps, so they never
-# exceed the limit, and the width follows the height through the aspect.
+# exceed the limit, and the width follows the height through the aspect. The
+# height only needs whole rows.
 set column_pitch [snap_down [expr {$tile_width + [dbu $channel]}] $x_step]
 set row_pitch [snap_down [expr {$tile_height + [dbu $channel]}] $y_step]
 set array_x [snap_up [dbu [expr {$core_space + $west_strip}]] $x_step]
 set array_y [snap_up [dbu [expr {$core_space + $south_strip}]] $y_step]
 set array_width [expr {($tile_columns - 1) * $column_pitch + $tile_width}]
 set array_height [expr {($tile_rows - 1) * $row_pitch + $tile_height}]
-set die_height [snap_up [expr {$array_y + $array_height + [dbu [expr {$north_margin + $core_space}]]}] $y_step]
+set die_height [snap_up [expr {$array_y + $array_height + [dbu [expr {$north_margin + $core_space}]]}] [$site getHeight]]
 set die_width [snap_up [expr {round($die_height / $aspect)}] $x_step]
 set east_strip [expr {$die_width - $array_x - $array_width - [dbu $core_space]}]
 if {$east_strip < [dbu $least_east_strip]} {
@@ -109,7 +110,7 @@ set crossing_driver BUFx12f_ASAP7_75t_R
 set crossing_receiver BUFx4f_ASAP7_75t_R
 set crossing_x [microns [expr {$array_x - ($column_pitch - $tile_width) / 2 - [dbu 1]}]]
 set crossing 0
-set crossing_buffers {}
+set crossing_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $tile_master} {
         continue
@@ -128,14 +129,78 @@ foreach inst [$block getInsts] {
             continue
         }
         if {$west_edge} {
-            set location [list $crossing_x [microns [expr {$y + ([$box yMin] + [$box yMax]) / 2}]]]
+            dict lappend crossing_pins $row [list [expr {$y + ([$box yMin] + [$box yMax]) / 2}] $inst $iterm]
+        } else {
+            $net setDoNotTouch 1
+        }
+        incr crossing
+    }
+}
+
+# Lanes across a west tile: its M6 bands, which the tile's abstract leaves
+# open, and the half channels below and above it. Left to the placer, the
+# strip's buffers drifted away from the bands, and the router then took the
+# channels for most wires, which overflowed at their west mouths. So the
+# pins of each east tile are dealt out in order of height: the bands take
+# all that their tracks hold, the half channels share the rest, and every
+# buffer is held in a box of the strip in front of its lane. The jog to
+# the pin's height is left to the central channel.
+set band_layer [$tech findLayer M6]
+set tile_blocked {}
+foreach obstruction [$tile getObstructions] {
+    if {[$obstruction getTechLayer] eq $band_layer} {
+        lappend tile_blocked [list [$obstruction yMin] [$obstruction yMax]]
+    }
+}
+set tile_bands {}
+set low 0
+foreach blocked [lsort -integer -index 0 $tile_blocked] {
+    lassign $blocked blocked_low blocked_high
+    if {$blocked_low > $low} {
+        lappend tile_bands [list $low $blocked_low]
+    }
+    set low [expr {max($low, $blocked_high)}]
+}
+if {$low < $tile_height} {
+    lappend tile_bands [list $low $tile_height]
+}
+set half_channel [expr {($row_pitch - $tile_height) / 2}]
+set band_pitch [$band_layer getPitch]
+
+set crossing_buffers {}
+dict for {row pins} $crossing_pins {
+    set west_y [lindex [dict get $tiles [expr {$row * $tile_columns}]] 3]
+    set pins [lsort -integer -index 0 $pins]
+    set lanes [list [list [expr {$west_y - $half_channel}] $west_y 0]]
+    set band_total 0
+    foreach band $tile_bands {
+        lassign $band low high
+        set count [expr {int(($high - $low) / $band_pitch * $band_share)}]
+        lappend lanes [list [expr {$west_y + $low}] [expr {$west_y + $high}] $count]
+        incr band_total $count
+    }
+    # The margin above the top row carries the tiles' scan wires to their
+    # pins on the north edge, so that row's channel share goes below it
+    set channel_count [expr {max(0, [llength $pins] - $band_total)}]
+    set upper_count [expr {$row < $tile_rows - 1 ? $channel_count / 2 : 0}]
+    lset lanes 0 2 [expr {$channel_count - $upper_count}]
+    lappend lanes [list [expr {$west_y + $tile_height}] [expr {$west_y + $tile_height + $half_channel}] $upper_count]
+
+    set next 0
+    foreach lane $lanes {
+        lassign $lane low high count
+        set count [expr {min($count, [llength $pins] - $next)}]
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $pins $next] pin_y inst iterm
+            incr next
+            set location [list $crossing_x [microns [expr {$low + ($index + 0.5) * ($high - $low) / $count}]]]
             set pin [$inst getName]/[[$iterm getMTerm] getName]
             if {[$iterm isInputSignal]} {
                 set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $crossing_driver \
                     -buffer_name crossing_drive -net_name crossing_drive -location $location]
             } else {
                 set loads {}
-                foreach other [$net getITerms] {
+                foreach other [[$iterm getNet] getITerms] {
                     if {[$other getInst] ne $inst} {
                         lappend loads [[$other getInst] getName]/[[$other getMTerm] getName]
                     }
@@ -145,11 +210,12 @@ foreach inst [$block getInsts] {
             }
             set buffer [$block findInst [get_full_name $buffer]]
             $buffer setDoNotTouch 1
-            dict lappend crossing_buffers $row $buffer
-            set net [$iterm getNet]
+            [$iterm getNet] setDoNotTouch 1
+            dict lappend crossing_buffers [list $row $low $high] $buffer
         }
-        $net setDoNotTouch 1
-        incr crossing
+    }
+    if {$next != [llength $pins]} {
+        error "floorplan: lanes across row $row hold $next of [llength $pins] crossing nets"
     }
 }
 puts "floorplan: $crossing nets cross a neighbouring tile, [llength [concat {*}[dict values $crossing_buffers]]] of them through buffers in the west strip"
@@ -430,7 +496,14 @@ for {set row 0} {$row < $tile_rows} {incr row} {
     lappend key_members {*}[region_logic $key_members]
     set drive_edge [expr {$west_rows_end - [dbu $crossing_depth]}]
     make_region header_bank_$row [list [expr {$drive_edge - [dbu $bank_depth]}] $low $drive_edge $high] $bank_members
-    make_region crossing_$row [list $drive_edge $low $west_rows_end $high] [dict get $crossing_buffers $row]
+    set lane 0
+    dict for {key buffers} $crossing_buffers {
+        lassign $key lane_row lane_low lane_high
+        if {$lane_row == $row} {
+            make_region crossing_${row}_$lane [list $drive_edge $lane_low $west_rows_end $lane_high] $buffers
+            incr lane
+        }
+    }
     make_region key_output_$row [list $east_array $low [expr {$east_array + [dbu $key_depth]}] $high] $key_members
 }
 

@@ -46,16 +46,32 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # A tile's abstract leaves its M6 bands open for the top's signals, and
 # pdngen would put M5 and M6 straps into them. Each tile is covered on those
-# layers while the grid is built, and uncovered after.
+# layers while the grid is built, and uncovered after. So is the central
+# channel, which has no rows: there the M6 straps ran into the west tiles'
+# key pins at the tile edge and shorted them, and the M5 straps took tracks
+# from the jogs to the east tiles' bands.
+# The channel rows' outer rails run along the tile edges, so the cover
+# between the tiles stops two rows short of those edges
+set rail_margin [expr {2 * [[[lindex [[db_block] getRows] 0] getSite] getHeight]}]
 set covers {}
 foreach inst [[db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $tile_master} {
         continue
     }
     set box [$inst getBBox]
-    foreach layer_name {M5 M6} {
-        set layer [[[ord::get_db] getTech] findLayer $layer_name]
-        lappend covers [odb::dbObstruction_create [db_block] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set boxes [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    if {![regexp {(\d+)$} [$inst getName] -> number]} {
+        error "grid: no tile number in [$inst getName]"
+    }
+    if {$number % $tile_columns < $tile_columns - 1} {
+        set neighbour [[db_block] findInst [regsub {\d+$} [$inst getName] [expr {$number + 1}]]]
+        lappend boxes [list [$box xMax] [expr {[$box yMin] + $rail_margin}] [[$neighbour getBBox] xMin] [expr {[$box yMax] - $rail_margin}]]
+    }
+    foreach cover $boxes {
+        foreach layer_name {M5 M6} {
+            set layer [[[ord::get_db] getTech] findLayer $layer_name]
+            lappend covers [odb::dbObstruction_create [db_block] $layer {*}$cover]
+        }
     }
 }
 

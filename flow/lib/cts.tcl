@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 
 read_corners {SS FF}
 open_stage place
@@ -11,9 +12,15 @@ set_wire_values
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# A level whose registers stand apart from its hardened blocks builds its
+# own trunk and balances it in its clock_tree.tcl
 source $flow/clock.tcl
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_slew $clock_max_slew -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance
+if {[file exists $flow/clock_tree.tcl]} {
+    source $flow/clock_tree.tcl
+} else {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -max_slew $clock_max_slew -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance
+}
 
 # The port budgets count from the mean arrival at the registers, which the
 # constraints can only find once the tree stands
@@ -22,6 +29,7 @@ read_sdc $::env(SDC_FILE)
 
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
+join_regions
 detailed_placement
 check_placement
 

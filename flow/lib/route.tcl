@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 
 read_corners {SS FF}
 open_stage cts
@@ -22,6 +23,16 @@ foreach {layers share} $routing_adjustments {
 # congestion report lists the edges that eat into the reserve.
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+
+# A level that balances its clock tree by hand does so again on the global
+# routes, which move its arrivals by some tens of ps from the placement's
+# estimate
+if {[file exists $flow/clock_balance.tcl]} {
+    set balance_estimate {estimate_parasitics -global_routing}
+    set balance_edit_begin {global_route -start_incremental}
+    set balance_edit_end {join_regions; detailed_placement; global_route -end_incremental}
+    source $flow/clock_balance.tcl
+}
 report_clock_tree global_route {SS FF}
 
 # The timer gives a net under case analysis a nominal slew, so the scan
@@ -33,11 +44,18 @@ read_sdc $::env(SDC_FILE)
 
 # Repair on the global wires, then route the changes again
 repair_timing -setup -hold -hold_margin $hold_margin
+join_regions
 detailed_placement
 check_placement
 file delete $reports/route_congestion.rpt
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+
+# The second global route moves the clock wires too, so such a level
+# balances its tree once more before detailed routing
+if {[file exists $flow/clock_balance.tcl]} {
+    source $flow/clock_balance.tcl
+}
 report_clock_tree global_route_repaired {SS FF}
 
 # Overflow in tracks over the derated capacity. An edge short of real tracks
@@ -50,12 +68,27 @@ if {[file exists $reports/route_congestion.rpt]} {
 }
 
 # Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer
+set route_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+detailed_route -output_drc $reports/route_drc.rpt {*}$route_options
 
 # Routing moved hold at the fast corner by up to 4 ps, so setup and hold are
 # repaired again on extracted wires, and the result is checked anew
 run_hook routed_repair
+
+# Detailed routes, and the repair's own routing, move the clock wires of a
+# hand-balanced tree by up to 30 ps from the global routes' estimate, so
+# such a level balances it once more on extracted wires and routes each
+# change at once
+if {[file exists $flow/clock_balance.tcl]} {
+    set balance_estimate {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules}
+    set balance_edit_end {join_regions; detailed_placement; global_route -end_incremental
+        detailed_route -output_drc $reports/route_drc.rpt {*}$route_options}
+    set pad_rounds $routed_pad_rounds
+    source $flow/clock_balance.tcl
+
+    # The new skew costs some setup and hold, which is repaired once more
+    run_hook routed_repair
+}
 detailed_route -check_only -output_drc $reports/route_drc.rpt
 set drc_count [drt::detailed_route_num_drvs]
 

@@ -1,0 +1,39 @@
+# kb_top clock trees
+
+# Leaf trees, as in the tile: fast buffers only, so that the top's tree moves
+# with the tile's from one corner to the other
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_slew 50
+set clock_buffer_distance 40
+set clock_max_skew 30
+
+# Trunk from the clock pin to one tap for each strip and row. The rows in the
+# strips are mostly placement regions, and the central channel has none, so
+# the tree builder alone ran its trunk across the tiles with unbuffered wires
+# of 600 um (1.3 ns of slew). The trunk is therefore built by hand, with a
+# repeater at most every trunk_hop microns.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_root_buffer BUFx24_ASAP7_75t_SL
+set trunk_hop 60.0
+
+# Delay cells that bring every tap to the latest one, and every tile pin to
+# that latency less the tile's own insertion delay. A BUFx4 beside the next
+# cell adds about 21 ps at the slow corner and 13 ps at the fast one.
+set pad_buffer BUFx4_ASAP7_75t_SL
+set pad_buffer_delay 34.0
+set pad_rounds 4
+set routed_pad_rounds 2
+
+# The slow and fast arrivals of every group, summed, end within this of
+# the latest
+set balance_tolerance 6.0
+
+# The west tiles' keys cross the east tile with no buffer, so their hold at
+# T3 can only come from the clock. The tiles' registers are therefore
+# clocked this much after T3 and the header banks at each corner, which the
+# hold into the tiles (over 40 ps at the fast corner) easily spares.
+set block_clock_lag 6.0
+
+# Hold repair aims 8 ps past zero at both corners, as in the tile
+set hold_margin 8
