@@ -959,10 +959,12 @@ module kb_tb;
     for (int l = 0; l < LANES; l++)
       write_tile_profiles(l, (4 + 5 * l) % ENTRIES, (4 + 5 * l) % ENTRIES);
 
-    // Every class map word again, with its parity bit the other way
+    // Every class map word again with all five bits and the parity bit the
+    // other way, so every class is now disabled and only the parity check
+    // reads the words
     for (int l = 0; l < LANES; l++)
       for (int c = 0; c < CLASSES; c++)
-        reg_write(tile_address(ALL, map_offset(l, c)), 32'h10 | (((c + 7 * l) % ENTRIES) ^ 1));
+        reg_write(tile_address(ALL, map_offset(l, c)), 32'(((c + 7 * l) % ENTRIES) ^ 15));
     wait_core(200);
     drain();
     check_status_all();
