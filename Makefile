@@ -386,3 +386,45 @@ help: help-flat
 help-flat:
 	@echo "make flat-timing     time the top flat with every tile copy, each mode at SS and FF (build/flat)"
 	@echo "make ir-report       IR drop of each rail at each tile instance, top and tile added, at 1.25 x power (build/ir)"
+
+# The README's layout picture, a reduced copy of the routed top's picture
+.PHONY: doc-pictures
+doc-pictures: $(BUILD)/kb_top/reports/routed.png
+	convert $< -resize 480x doc/images/kb_top_routed.png
+
+# Sign-off of both levels from the built layouts, then the project's own
+# checks of what the sign-off command does not measure
+SIGNOFF_CORES ?= 8
+.PHONY: signoff signoff-tile signoff-top
+signoff-tile: $(BUILD)/kb_tile/final.gds
+	signoff run signoff/kb_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-top: $(BUILD)/kb_top/final.gds signoff-tile
+	signoff run signoff/kb_top.toml -j $(SIGNOFF_CORES)
+
+signoff: signoff-top
+	$(MAKE) flat-timing ir-report fourstate tile-scan-shift top-scan-shift tile-check-floorplan top-check-floorplan
+	python3 scripts/check_slack.py kb_tile kb_top
+
+help: help-signoff
+help-signoff:
+	@echo "make signoff         both levels to GDS, the sign-off command at each, and the project's own checks"
+	@echo "make doc-pictures    the README's layout picture from the routed top"
+
+# Hand-off views of both levels, gathered in one folder
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BUILD)/kb_tile/final.gds $(BUILD)/kb_top/final.gds $(BUILD)/kb_tile/abstract/kb_tile.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/kb_tile $(HANDOFF)/kb_top $(HANDOFF)/pins
+	cp $(BUILD)/kb_tile/final.gds $(BUILD)/kb_tile/final.v $(BUILD)/kb_tile/final.spef $(BUILD)/kb_tile/final.def $(HANDOFF)/kb_tile/
+	cp $(BUILD)/kb_tile/abstract/kb_tile.lef $(BUILD)/kb_tile/abstract/kb_tile_*.lib $(HANDOFF)/kb_tile/
+	cp constraints/kb_tile.func.sdc constraints/kb_tile.shift.sdc $(HANDOFF)/kb_tile/
+	cp $(BUILD)/kb_top/final.gds $(BUILD)/kb_top/final.v $(BUILD)/kb_top/final.spef $(BUILD)/kb_top/final.def $(HANDOFF)/kb_top/
+	cp constraints/kb_top.func.sdc constraints/kb_top.shift.sdc signoff/kb_top.bumps.toml $(BUILD)/kb_top/bumps.csv $(HANDOFF)/kb_top/
+	cp flow/pins/parser_side.pins flow/pins/tcam_side.pins $(HANDOFF)/pins/
+	ls -l $(HANDOFF)/*
+
+help: help-handoff
+help-handoff:
+	@echo "make handoff         GDS, LEF, Liberty, netlist, SPEF, DEF, SDC, bumps and pin orders in build/handoff"
