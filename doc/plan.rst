@@ -248,9 +248,10 @@ A west strip of 90.1 um holds the T1 registers by the header pins and all
 eight T2 banks, each beside its tile's row, and carries the vertical header
 distribution and the register bus relay halfway up. An east strip of
 109.4 um holds the T3 key registers by the key pins, each row's beside that
-row. A south strip of 31.3 um holds the register front end, the core-side
-register logic and the reset synchronizers, and a 6 um margin along the
-north edge leaves the scan pins reachable. The die is 416.9 um wide and
+row. A south strip of 33.5 um holds the register front end, the core-side
+register logic and the reset synchronizers, and a 5.9 um margin along the
+north edge leaves the scan pins reachable. The tiles sit on the top's M6
+track grid, so that their M6 pins meet the top's tracks. The die is 416.9 um wide and
 583.2 um tall, 1.40 times as tall as wide.
 
 .. list-table::
@@ -287,6 +288,13 @@ registers on both sides of each boundary are clocked within about 15 ps of
 each other at the slow and fast corners. Where this cannot be held, the hold
 margin comes from wire between T2 and the tile edge, and those cells count in
 the top's share. The flat timing run checks the boundary.
+
+The top's clock runs on a trunk of repeaters, 60 um apart, from the clock
+pin into an H-tree up each strip, with one tap for each strip and tile row.
+Leaf trees hang below the taps, and each tile's clock pin hangs off its
+row's node. Delay cells balance every tap to the latest one and each tile
+pin to that arrival less the tile's insertion delay, about 207 ps at SS and
+137 ps at FF.
 
 Power
 -----

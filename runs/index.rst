@@ -101,3 +101,23 @@ empty until a level is routed.
      -
      -
      - `r07 <r07_tile_route.rst>`_
+   * - r09
+     - kb_tile
+     - whole sign-off run
+     - 21.8
+     - 0
+     - 9.0 (FF)
+     -
+     - 0
+     - 7,288
+     - `r09 <r09_tile_signoff.rst>`_
+   * - r10
+     - kb_top
+     - routed and extracted
+     - 2.1
+     - 0
+     - 8.1 (FF)
+     - 0
+     - 0
+     - 8,665
+     - `r10 <r10_top_route.rst>`_

@@ -38,3 +38,10 @@ load_ff = 5.0
 what = "constant_output"
 names = ["key_tag[1]", "key_tag[9]", "key_tag[17]"]
 reason = "the segment bit of a segment 0 tag is 0 by definition (interface document, Key layout)"
+
+# Power and IR drop at the peak workload: the sustained window of back-to-back
+# minimum frames with every lane on a two-segment profile
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -96,3 +96,10 @@ fails = "bench"
 what = "constant_output"
 names = ["key_tag[1]", "key_tag[9]", "key_tag[17]", "key_tag[25]", "key_tag[33]", "key_tag[41]", "key_tag[49]", "key_tag[57]", "key_tag[65]", "key_tag[73]", "key_tag[81]", "key_tag[89]", "key_tag[97]", "key_tag[105]", "key_tag[113]", "key_tag[121]", "key_tag[129]", "key_tag[137]", "key_tag[145]", "key_tag[153]", "key_tag[161]", "key_tag[169]", "key_tag[177]", "key_tag[185]"]
 reason = "the segment bit of a segment 0 tag is 0 by definition (interface document, Key layout)"
+
+# Power and IR drop at the peak workload: the sustained window of back-to-back
+# minimum frames with every lane on a two-segment profile
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

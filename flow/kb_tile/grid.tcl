@@ -1,7 +1,7 @@
 # kb_tile power grid: M1/M2 rails, M5 and M6 straps, supply pins on M6
 
 set rail_width 0.018
-set m5_width 0.12
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 2.7
 set m5_offset 0.3
