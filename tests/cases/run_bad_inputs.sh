@@ -65,5 +65,33 @@ python3 tests/cases/scan_fault.py build/kb_top/place.v build/kb_top/scan_chains.
 expect_failure scan_shift_swap "SCAN SHIFT FAIL" \
   make --no-print-directory top-scan-shift kb_top_SHIFT_NETLIST="$scratch/scan_swap_top.v" SHIFT_DIR="$scratch/scan_swap"
 
-echo "$failures of 6 bad-input checks misbehaved"
+# Flat timing: a top whose clock tree is not built, and session results with
+# a hold miss that the pending list does not name
+expect_failure flat_timing_no_tree "clock tree is not built" \
+  make --no-print-directory flat-timing FLAT="$scratch/flat_no_tree" FLAT_CORNERS=FF FLAT_MODES=func \
+    FLAT_TOP_NETLIST=build/kb_top/place.v FLAT_TOP_SPEF=
+rm -rf "$scratch/flat_negative"
+cp -r tests/cases/flat_negative "$scratch/flat_negative"
+expect_failure flat_timing_hold "FAIL kb_top.flat.func.FF.hold" \
+  env FLAT_STEP=report FLAT_DIR="$scratch/flat_negative" FLAT_MODES="func shift" FLAT_CORNERS="SS FF" \
+    FLAT_PENDING=tests/cases/flat_negative/pending tclsh scripts/flat_timing.tcl
+
+# Flat timing: a session that read a tile SPEF written for another netlist
+cp tests/cases/flat_negative/shift_SS.log "$scratch/flat_negative/shift_SS.log"
+echo "Warning 1648: build/kb_tile/final.spef line 84408, instance hold6740:A not found." \
+  >> "$scratch/flat_negative/shift_SS.log"
+expect_failure flat_timing_spef "shift SS: the parasitics do not match the netlists" \
+  env FLAT_STEP=report FLAT_DIR="$scratch/flat_negative" FLAT_MODES="func shift" FLAT_CORNERS="SS FF" \
+    FLAT_PENDING=tests/cases/flat_negative/pending tclsh scripts/flat_timing.tcl
+
+# IR sum: stand-ins for both runs, with the top's drop over one tile large
+# enough to break the limit, and no top run at all
+rm -rf "$scratch/ir_top_drop"
+python3 tests/cases/ir_top_drop.py "$scratch/ir_top_drop" --tile u_tile5 --rail VDD --drop-mv 16
+expect_failure ir_top_drop "VDD   u_tile5 .* FAIL" \
+  python3 scripts/ir_report.py --tile "$scratch/ir_top_drop/tile" --top "$scratch/ir_top_drop/top"
+expect_failure ir_no_top "no_top_run/report.json is missing" \
+  python3 scripts/ir_report.py --tile "$scratch/ir_top_drop/tile" --top "$scratch/no_top_run"
+
+echo "$failures of 11 bad-input checks misbehaved"
 [ "$failures" -eq 0 ]
