@@ -57,3 +57,10 @@ A lost reset of a lane's S4 registers cannot be shown by any input that the
 specification allows: the lane's clock gate is open during the local reset,
 S3 is cleared at its first edge, so S4 holds zero from the second, and the
 core reset lasts at least 36 cycles.
+
+In the landing check of commit 7fef3ff the top's draw left no survivor and
+the tile's draw one: the value that the tile's ``cfg_ack`` register takes
+in reset, inverted. The tile's own reset starts one cycle after, and ends
+one cycle before, the reset of the top's bus stage that samples the
+acknowledge, so the top's ports cannot show it, and the tile is tested only
+through the top.
