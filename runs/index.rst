@@ -121,3 +121,13 @@ empty until a level is routed.
      - 0
      - 8,665
      - `r10 <r10_top_route.rst>`_
+   * - r11
+     - kb_tile
+     - power and IR drop, wider M5
+     - 23.9
+     - 0
+     - 9.9 (FF)
+     - 36 tracks
+     - 0
+     - 7,306
+     - `r11 <r11_tile_ir.rst>`_
