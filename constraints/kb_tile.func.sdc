@@ -24,9 +24,11 @@ set_load 5 [all_outputs]
 
 # A west tile's keys cross the east tile of its row in the M6 bands, and an
 # east tile's register answers cross the west tile, where the top can place no
-# buffer. The tile's own output drivers carry that wire (about 115 um, or
-# 30 fF) to the top's register.
-set_load 30 [get_ports {key_* cfg_ack cfg_rdata*}]
+# buffer. The tile's own output drivers carry that wire to the top's
+# register: up to 215 um, or 42 fF, for the keys, and about 115 um, or
+# 30 fF, for the answers (the top's routed run r10).
+set_load 45 [get_ports {key_*}]
+set_load 30 [get_ports {cfg_ack cfg_rdata*}]
 
 # Port budgets. Every data port meets a register of the top on the other
 # side, and that path crosses a channel (for the west column also the

@@ -30,3 +30,11 @@ set routing_adjustments {M2-M3 0.25 M4-M6 0.15}
 # Slew and load repair on global routes keeps a fifth of each limit for
 # detailed routing
 set routing_slew_margin 20
+
+# A west tile's keys cross the east tile of its row in the M6 bands, and an
+# east tile's register answers cross the west tile, where the top can place
+# no buffer: up to 215 um of routed wire, or 42 fF (the top's routed run
+# r10). Two-times buffers gave up to 342 ps of slew at the far end, against
+# the 320 ps limit of the cell there, so these outputs are driven by
+# four-times buffers.
+set output_drivers {key_* BUFx4f_ASAP7_75t_L cfg_ack BUFx4f_ASAP7_75t_L cfg_rdata* BUFx4f_ASAP7_75t_L}

@@ -21,6 +21,37 @@ buffer_ports
 insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx4_ASAP7_75t_R \
     -buffer_name scan_en_buffer -net_name scan_en_tree
 
+# A level may size the drivers of some outputs for the wire that the level
+# above hangs on them. They are held at that size, because the level's own
+# repair sees only the load in its constraints.
+if {[info exists output_drivers]} {
+    foreach {pattern cell} $output_drivers {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} {
+            error "place: no cell $cell for the drivers of $pattern"
+        }
+        set sized 0
+        foreach port [get_ports $pattern] {
+            set driver {}
+            foreach iterm [[[[db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend driver [$iterm getInst]
+                }
+            }
+            if {[llength $driver] != 1} {
+                error "place: output [get_full_name $port] has [llength $driver] drivers"
+            }
+            [lindex $driver 0] swapMaster $master
+            [lindex $driver 0] setDoNotTouch 1
+            incr sized
+        }
+        if {$sized == 0} {
+            error "place: no output matches $pattern"
+        }
+        puts "place: $sized drivers of $pattern are $cell"
+    }
+}
+
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design -case_ports
