@@ -18,3 +18,8 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_HOOKS := tools/hooks
 
 export SYNTH_EFFORT SYNTH_CACHE PNR_HOOKS
+
+# flat timing of a hierarchy: $(TIMER_RUN) SCRIPT, one session a mode and
+# corner, linked against the cells' abstracts as well as their Liberty
+TIMER_RUN = $(PNR) -exit -no_init -no_splash -threads
+TIMER_LEFS = $(TECH_LEF) $(CELL_LEFS)
