@@ -345,8 +345,8 @@ help-sims:
 	@echo "make top-scan-shift  the same at the top, with the tile's netlist in each tile (build/sims/scan_kb_top)"
 
 # Flat timing: the top's last netlist with the tile's routed netlist in every
-# tile instance and each level's parasitics, one sta session for each mode and
-# corner, two sessions at a time
+# tile instance and each level's parasitics, one timer session for each mode
+# and corner, the modes of a corner side by side
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
@@ -357,7 +357,8 @@ FLAT_TILE_SPEF ?= $(FLAT_TILE_NETLIST:.v=.spef)
 FLAT_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
 flat_env = FLAT_DIR=$(FLAT) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_CLOCK=clk FLAT_TREE_SINKS=200
+  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_CLOCK=clk FLAT_TREE_SINKS=200 \
+  FLAT_LEFS="$(TIMER_LEFS)"
 
 .PHONY: flat-timing help-flat
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) scripts/flat_timing.tcl
@@ -367,7 +368,7 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) scripts/
 	  echo "flat timing: $$corner, modes $(FLAT_MODES)"; start=$$SECONDS; \
 	  for mode in $(FLAT_MODES); do \
 	    $(flat_env) FLAT_STEP=session FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	      sta -threads $(FLAT_THREADS) -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 & \
+	      $(TIMER_RUN) $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 & \
 	  done; \
 	  wait; echo "$$corner: $$((SECONDS - start)) s" | tee -a $(FLAT)/times.txt; \
 	done

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: bench at both levels, the flow at full size, early sign-off,
-# equivalence, and the floorplan and scan targets
+# Landing checks: bench at both levels, the flow at full size, flat timing,
+# early sign-off, equivalence, and the floorplan and scan targets
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +44,7 @@ function_job=$!
 # Layout flow at full size, as far as it goes
 run tile_flow make tile THREADS="$threads"
 run top_flow make top THREADS="$threads"
+run flat_timing make flat-timing THREADS="$threads"
 
 # Early sign-off on each placed level
 run tile_early signoff run signoff/kb_tile.toml --early build/kb_tile/place.def

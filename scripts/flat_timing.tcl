@@ -70,15 +70,29 @@ proc leaf_check {} {
         set cell [$inst cell]
         dict set black [$cell name] $cell
     }
-    # Fillers and taps have no pins. Any other cell without Liberty is a fault.
+    # Fillers and taps have no pins but their supplies. Any other cell
+    # without Liberty is a fault.
     foreach {name cell} $black {
-        set ports [$cell port_iterator]
         set count 0
-        while {[$ports has_next]} {
-            $ports next
-            incr count
+        if {[namespace exists ::ord]} {
+            # a layout database: the cell's abstract gives its pins' kinds
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq "NULL"} {
+                error "flat timing: $name has neither Liberty nor an abstract"
+            }
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    incr count
+                }
+            }
+        } else {
+            set ports [$cell port_iterator]
+            while {[$ports has_next]} {
+                $ports next
+                incr count
+            }
+            $ports finish
         }
-        $ports finish
         if {$count > 0} {
             error "flat timing: $name has no Liberty cell but $count connected ports"
         }
@@ -157,15 +171,26 @@ proc run_session {} {
     set ::results [open $::out_dir/${mode}_$corner.tsv w]
     line session $mode $corner
 
-    # Netlists and libraries
+    # Netlists and libraries. A timer that builds a layout database links
+    # the netlists against the cells' abstracts too (FLAT_LEFS).
     foreach lib $::env(LIBS_$corner) {
         read_liberty [timer_view $lib]
     }
+    if {[info exists ::env(FLAT_LEFS)]} {
+        foreach lef $::env(FLAT_LEFS) {
+            read_lef $lef
+        }
+    }
     read_verilog $::env(FLAT_TILE_NETLIST)
     read_verilog $::env(FLAT_TOP_NETLIST)
-    link_design kb_top
+    if {[namespace exists ::ord]} {
+        # a layout database keeps the tile copies as modules only when asked
+        link_design -hier kb_top
+    } else {
+        link_design kb_top
+    }
     lassign [leaf_check] leaves empty_cells
-    set tiles [lsort [lmap cell [get_cells u_tile*] { get_full_name $cell }]]
+    set tiles [lsort [lsearch -all -inline -regexp [lmap cell [get_cells u_tile*] { get_full_name $cell }] {^u_tile\d+$}]]
     if {[llength $tiles] != 8} {
         error "flat timing: [llength $tiles] tile instances in the top, not 8"
     }
@@ -291,10 +316,11 @@ proc log_error {log} {
 }
 
 # A SPEF written for another netlist names nets and pins that are not there.
-# The timer only warns, and leaves those wires out.
+# The timer only warns, and leaves those wires out. OpenSTA words it in one
+# of two ways, alone or inside a layout tool.
 proc spef_warnings {log} {
     set input [open $log]
-    set found [regexp -all -inline -line {^Warning \d+: \S+\.spef line .*$} [read $input]]
+    set found [regexp -all -inline -line {^(?:Warning \d+: \S+\.spef line |\[WARNING STA-\d+\] \S+\.spef: ).*$} [read $input]]
     close $input
     return [list [llength $found] [lindex $found 0]]
 }
@@ -466,7 +492,7 @@ proc run_report {} {
     exit [expr {[llength $failures] ? 1 : 0}]
 }
 
-# One mode at one corner in sta, or every session's results gathered in tclsh
+# One mode at one corner in a timer, or every session's results gathered in tclsh
 if {$step eq "session"} {
     run_session
 } elseif {$step eq "report"} {

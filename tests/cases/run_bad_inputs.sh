@@ -83,6 +83,12 @@ echo "Warning 1648: build/kb_tile/final.spef line 84408, instance hold6740:A not
 expect_failure flat_timing_spef "shift SS: the parasitics do not match the netlists" \
   env FLAT_STEP=report FLAT_DIR="$scratch/flat_negative" FLAT_MODES="func shift" FLAT_CORNERS="SS FF" \
     FLAT_PENDING=tests/cases/flat_negative/pending tclsh scripts/flat_timing.tcl
+cp tests/cases/flat_negative/shift_SS.log "$scratch/flat_negative/shift_SS.log"
+echo "[WARNING STA-1647] build/kb_tile/final.spef: net _32145_ has no pin hold7222:A." \
+  >> "$scratch/flat_negative/shift_SS.log"
+expect_failure flat_timing_spef_layout "shift SS: the parasitics do not match the netlists" \
+  env FLAT_STEP=report FLAT_DIR="$scratch/flat_negative" FLAT_MODES="func shift" FLAT_CORNERS="SS FF" \
+    FLAT_PENDING=tests/cases/flat_negative/pending tclsh scripts/flat_timing.tcl
 
 # IR sum: stand-ins for both runs, with the top's drop over one tile large
 # enough to break the limit, and no top run at all
