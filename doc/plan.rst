@@ -247,8 +247,10 @@ the top's routing grid). The tile array is 215.2 um wide and 541.6 um tall.
 A west strip of 90.1 um holds the T1 registers by the header pins and all
 eight T2 banks, each beside its tile's row, and carries the vertical header
 distribution and the register bus relay halfway up. An east strip of
-109.4 um holds the T3 key registers by the key pins, each row's beside that
-row. A south strip of 33.5 um holds the register front end, the core-side
+109.4 um holds, where its rows begin, a receiver for each of the west
+tiles' keys in front of the lane that the key takes across the east tile,
+and the T3 key registers by the key pins at the die's east edge, each
+row's beside that row. A south strip of 33.5 um holds the register front end, the core-side
 register logic and the reset synchronizers, and a 5.9 um margin along the
 north edge leaves the scan pins reachable. The tiles sit on the top's M6
 track grid, so that their M6 pins meet the top's tracks. The die is 416.9 um wide and
@@ -269,7 +271,10 @@ track grid, so that their M6 pins meet the top's tracks. The die is 416.9 um wid
    * - keys, west column
      - from the central channel across the east tile of the same row, 496
        of the 510 bits in its free M6 bands and the rest in the horizontal
-       channels, to T3
+       channels, to a receiver at the inner edge of the east strip, then to
+       T3
+   * - keys, east column
+     - from the tile's east edge across the east strip to T3
    * - register bus
      - from the south strip to the relay halfway up the west strip, then to
        each tile's bus stage beside its row, crossing to the east column like
@@ -278,6 +283,14 @@ track grid, so that their M6 pins meet the top's tracks. The die is 416.9 um wid
 At ``LANES`` = 3 a west tile's keys are 3 x 2 x 85 = 510 bits, 14 more than
 the usable tracks of the east tile's bands, so a few go through the
 horizontal channels above and below the east tile.
+
+No buffer can stand over a tile, so a wire across the neighbouring tile is
+driven from one end: a west tile's keys from the tile's own output
+buffers, an east tile's register answers likewise, and the header and
+register requests into an east tile from a strong driver at the inner edge
+of the west strip. Routed, such a wire is up to about 215 um long (42 fF),
+so the tile drives its key and answer outputs with four-times buffers, and
+its constraints load the keys with 45 fF and the answers with 30 fF.
 
 Clock tree across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,5 +35,9 @@ set balance_tolerance 6.0
 # hold into the tiles (over 40 ps at the fast corner) easily spares.
 set block_clock_lag 6.0
 
-# Hold repair aims 8 ps past zero at both corners, as in the tile
-set hold_margin 8
+# Hold repair aims 16 ps past zero at both corners. The key outputs' hold
+# budget counts from the mean clock arrival of the top's registers at
+# sign-off, and of every register, the tiles' too, in the flat timing run,
+# which lies about 7 ps later at the fast corner. Aimed at 8 ps, as in the
+# tile, the key outputs kept 3.3 ps alone and missed by 3.8 ps flat.
+set hold_margin 16

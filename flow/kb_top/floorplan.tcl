@@ -100,17 +100,22 @@ if {[dict size $tiles] != $tile_columns * $tile_rows} {
 
 # Wires that cross a neighbouring tile run in its M6 bands, where no buffer
 # can stand. Repair would put buffers over the tile and legalizing would
-# throw them out into the channels, so these nets keep one driver each. A
-# west tile's keys are driven by the tile's own output buffers, which are
-# sized for that wire. At the inner edge of the west strip, every input on
-# an east tile's west edge gets a strong driver of its own, and every output
-# there a receiver, so that the tile's weaker answer drivers see only the
-# wire across the west tile.
+# throw them out into the channels, so these nets keep one driver each. At
+# the inner edge of the west strip, every input on an east tile's west edge
+# gets a strong driver of its own, and every output there a receiver, so
+# that the tile's answer drivers see only the wire across the west tile.
+# Likewise a west tile's keys end in a receiver at the inner edge of the east
+# strip, in front of the lane that they take across the east tile: ended
+# straight at the key registers, which the placer spreads over the row, the
+# routed wires ran up to 241 um and broke the flops' slew limit (run r10
+# and its rebuild).
 set crossing_driver BUFx12f_ASAP7_75t_R
 set crossing_receiver BUFx4f_ASAP7_75t_R
-set crossing_x [microns [expr {$array_x - ($column_pitch - $tile_width) / 2 - [dbu 1]}]]
+set column_gap [expr {($column_pitch - $tile_width) / 2}]
+set crossing_x(west) [microns [expr {$array_x - $column_gap - [dbu 1]}]]
+set crossing_x(east) [microns [expr {$array_x + $array_width + $column_gap + [dbu 1]}]]
 set crossing 0
-set crossing_pins {}
+set crossing_pins [dict create west {} east {}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $tile_master} {
         continue
@@ -128,20 +133,24 @@ foreach inst [$block getInsts] {
         if {!($west_edge && $column > 0) && !($east_edge && $column < $tile_columns - 1)} {
             continue
         }
-        if {$west_edge} {
-            dict lappend crossing_pins $row [list [expr {$y + ([$box yMin] + [$box yMax]) / 2}] $inst $iterm]
-        } else {
-            $net setDoNotTouch 1
+        # A tile output that the top leaves unread (the constant segment bit
+        # of a segment 0 tag) crosses nothing
+        if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            continue
+        }
+        set strip [expr {$west_edge ? "west" : "east"}]
+        dict update crossing_pins $strip side {
+            dict lappend side $row [list [expr {$y + ([$box yMin] + [$box yMax]) / 2}] $inst $iterm]
         }
         incr crossing
     }
 }
 
-# Lanes across a west tile: its M6 bands, which the tile's abstract leaves
-# open, and the half channels below and above it. Left to the placer, the
-# strip's buffers drifted away from the bands, and the router then took the
+# Lanes across a tile: its M6 bands, which the tile's abstract leaves open,
+# and the half channels below and above it. Left to the placer, the strip's
+# buffers drifted away from the bands, and the router then took the
 # channels for most wires, which overflowed at their west mouths. So the
-# pins of each east tile are dealt out in order of height: the bands take
+# crossing pins of each row are dealt out in order of height: the bands take
 # all that their tracks hold, the half channels share the rest, and every
 # buffer is held in a box of the strip in front of its lane. The jog to
 # the pin's height is left to the central channel.
@@ -168,7 +177,8 @@ set half_channel [expr {($row_pitch - $tile_height) / 2}]
 set band_pitch [$band_layer getPitch]
 
 set crossing_buffers {}
-dict for {row pins} $crossing_pins {
+dict for {strip rows} $crossing_pins {
+  dict for {row pins} $rows {
     set west_y [lindex [dict get $tiles [expr {$row * $tile_columns}]] 3]
     set pins [lsort -integer -index 0 $pins]
     set lanes [list [list [expr {$west_y - $half_channel}] $west_y 0]]
@@ -193,7 +203,7 @@ dict for {row pins} $crossing_pins {
         for {set index 0} {$index < $count} {incr index} {
             lassign [lindex $pins $next] pin_y inst iterm
             incr next
-            set location [list $crossing_x [microns [expr {$low + ($index + 0.5) * ($high - $low) / $count}]]]
+            set location [list $crossing_x($strip) [microns [expr {$low + ($index + 0.5) * ($high - $low) / $count}]]]
             set pin [$inst getName]/[[$iterm getMTerm] getName]
             if {[$iterm isInputSignal]} {
                 set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $crossing_driver \
@@ -211,14 +221,15 @@ dict for {row pins} $crossing_pins {
             set buffer [$block findInst [get_full_name $buffer]]
             $buffer setDoNotTouch 1
             [$iterm getNet] setDoNotTouch 1
-            dict lappend crossing_buffers [list $row $low $high] $buffer
+            dict lappend crossing_buffers [list $strip $row $low $high] $buffer
         }
     }
     if {$next != [llength $pins]} {
         error "floorplan: lanes across row $row hold $next of [llength $pins] crossing nets"
     }
+  }
 }
-puts "floorplan: $crossing nets cross a neighbouring tile, [llength [concat {*}[dict values $crossing_buffers]]] of them through buffers in the west strip"
+puts "floorplan: $crossing nets cross a neighbouring tile, [llength [concat {*}[dict values $crossing_buffers]]] of them through buffers in the strips"
 
 # Row spans along the tile array, each with half a channel on either side
 set half_channel [expr {($row_pitch - $tile_height) / 2}]
@@ -472,10 +483,13 @@ make_region header_capture \
 # T2 banks, each tile's register bus stage and reset register in the west
 # strip beside their tile's row, with a narrow box for the buffers of the
 # wires across the west tile where the strip's rows end, half a channel
-# short of the tiles. T3 sits in the east strip right by the east tiles' key pins, so
-# the unbuffered keys of a west tile end as soon as they leave the east tile.
-# Both tiles of a row share each box.
-set column_gap [expr {($column_pitch - $tile_width) / 2}]
+# short of the tiles. In the east strip, the west tiles' key receivers stand
+# in a narrow box where its rows begin, and T3 stands by the key pins at
+# the die's east edge: its path to the pin has the tighter budget (335 ps
+# from the clock, against about 400 ps from a tile's key register to T3),
+# and with T3 by the tiles' east edge it missed setup by 18.7 ps on 84 um
+# of wire to the pin (the top's rebuild after r10). Both tiles of a row
+# share each box.
 set east_array [expr {$array_x + $array_width + $column_gap}]
 set west_rows_end [expr {$array_x - $column_gap}]
 set banks [members_by_tile u_hdr_broadcast.tile_hdr_ $tile_count]
@@ -498,13 +512,19 @@ for {set row 0} {$row < $tile_rows} {incr row} {
     make_region header_bank_$row [list [expr {$drive_edge - [dbu $bank_depth]}] $low $drive_edge $high] $bank_members
     set lane 0
     dict for {key buffers} $crossing_buffers {
-        lassign $key lane_row lane_low lane_high
-        if {$lane_row == $row} {
-            make_region crossing_${row}_$lane [list $drive_edge $lane_low $west_rows_end $lane_high] $buffers
-            incr lane
+        lassign $key strip lane_row lane_low lane_high
+        if {$lane_row != $row} {
+            continue
         }
+        if {$strip eq "west"} {
+            make_region crossing_${row}_$lane [list $drive_edge $lane_low $west_rows_end $lane_high] $buffers
+        } else {
+            make_region crossing_${row}_$lane \
+                [list $east_array $lane_low [expr {$east_array + [dbu $crossing_depth]}] $lane_high] $buffers
+        }
+        incr lane
     }
-    make_region key_output_$row [list $east_array $low [expr {$east_array + [dbu $key_depth]}] $high] $key_members
+    make_region key_output_$row [list [expr {$core_right - [dbu $key_depth]}] $low $core_right $high] $key_members
 }
 
 # The register bus relay halfway up the west strip, between T1 and the banks,
