@@ -45,6 +45,7 @@ kb_tile_SYNTH_PARAMETERS := LANES=$(LANES)
 # a black box
 kb_top_RTL := $(call design_files,kb_top)
 kb_top_SDC := constraints/kb_top.func.sdc
+kb_top_VIEW_SDC := constraints/kb_top.func.sdc
 kb_top_MACROS := kb_tile
 kb_top_BLOCK_VIEWS := $(addprefix $(BUILD)/kb_tile/abstract/kb_tile,.lef _slow.lib _fast.lib _typical.lib)
 
@@ -114,11 +115,12 @@ tile-picture: $(BUILD)/kb_tile/reports/placed.png
 tile: tile-abstract tile-picture
 
 # Top targets; the top reads the tile's abstract, which make builds first
-.PHONY: top-synth top-floorplan top-place top-picture top
+.PHONY: top-synth top-floorplan top-place top-picture top-abstract top
 top-synth: $(BUILD)/kb_top/synth.v
 top-floorplan: $(BUILD)/kb_top/floorplan.odb
 top-place: $(BUILD)/kb_top/place.odb
 top-picture: $(BUILD)/kb_top/reports/placed.png
+top-abstract: $(BUILD)/kb_top/abstract/kb_top.lef
 top: top-place top-picture
 
 # Tile size against the lane count, one synthesis each
@@ -156,6 +158,7 @@ help:
 	@echo "make top-floorplan   die, tiles, pins, regions, taps, grid, bumps and scan flops"
 	@echo "make top-place       placement with the top's own chains and placement reports"
 	@echo "make top-picture     picture of the placed top"
+	@echo "make top-abstract    LEF and SS, TT and FF Liberty views of the routed top, for the chip"
 	@echo "make top             all of the above, after the tile's abstract"
 	@echo "Variables: THREADS=$(THREADS) LANES=$(LANES); tools/README.rst names the tools"
 
@@ -415,13 +418,15 @@ help-signoff:
 # Hand-off views of both levels, gathered in one folder
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(BUILD)/kb_tile/final.gds $(BUILD)/kb_top/final.gds $(BUILD)/kb_tile/abstract/kb_tile.lef
+handoff: $(BUILD)/kb_tile/final.gds $(BUILD)/kb_top/final.gds $(BUILD)/kb_tile/abstract/kb_tile.lef \
+  $(BUILD)/kb_top/abstract/kb_top.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/kb_tile $(HANDOFF)/kb_top $(HANDOFF)/pins
 	cp $(BUILD)/kb_tile/final.gds $(BUILD)/kb_tile/final.v $(BUILD)/kb_tile/final.spef $(BUILD)/kb_tile/final.def $(HANDOFF)/kb_tile/
 	cp $(BUILD)/kb_tile/abstract/kb_tile.lef $(BUILD)/kb_tile/abstract/kb_tile_*.lib $(HANDOFF)/kb_tile/
 	cp constraints/kb_tile.func.sdc constraints/kb_tile.shift.sdc $(HANDOFF)/kb_tile/
 	cp $(BUILD)/kb_top/final.gds $(BUILD)/kb_top/final.v $(BUILD)/kb_top/final.spef $(BUILD)/kb_top/final.def $(HANDOFF)/kb_top/
+	cp $(BUILD)/kb_top/abstract/kb_top.lef $(BUILD)/kb_top/abstract/kb_top_*.lib $(HANDOFF)/kb_top/
 	cp constraints/kb_top.func.sdc constraints/kb_top.shift.sdc signoff/kb_top.bumps.toml $(BUILD)/kb_top/bumps.csv $(HANDOFF)/kb_top/
 	cp flow/pins/parser_side.pins flow/pins/tcam_side.pins $(HANDOFF)/pins/
 	ls -l $(HANDOFF)/*
