@@ -164,6 +164,27 @@ proc worst_through {instance side check pins} {
     line boundary $instance $side $check [format %.2f $worst] $start $finish
 }
 
+# Worst slack and the sum of the negative slacks over the paths that the
+# options select, one path an endpoint
+proc path_slack {min_max options} {
+    set worst ""
+    foreach end [find_timing_paths {*}$options -path_delay $min_max -group_path_count 1] {
+        set slack [ps [$end slack]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "flat timing: no $min_max path for $options"
+    }
+    set total 0.0
+    foreach end [find_timing_paths {*}$options -path_delay $min_max -group_path_count 1000000 \
+                     -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [ps [$end slack]]}]
+    }
+    return [list [format %.2f $worst] [format %.2f $total]]
+}
+
 proc run_session {} {
     set mode $::env(FLAT_MODE)
     set corner $::env(FLAT_CORNER)
@@ -229,15 +250,18 @@ proc run_session {} {
     set_propagated_clock [all_clocks]
     line time constraints [seconds_since $start]
 
-    # Overall slack
-    with_output_to_variable text {report_worst_slack -max -digits 2}
-    line slack setup worst [figure $text {worst slack max (-?[0-9.]+)} "setup slack"]
-    with_output_to_variable text {report_tns -max -digits 2}
-    line slack setup total [figure $text {tns max (-?[0-9.]+)} "setup TNS"]
-    with_output_to_variable text {report_worst_slack -min -digits 2}
-    line slack hold worst [figure $text {worst slack min (-?[0-9.]+)} "hold slack"]
-    with_output_to_variable text {report_tns -min -digits 2}
-    line slack hold total [figure $text {tns min (-?[0-9.]+)} "hold TNS"]
+    # Slack between registers, across and inside the hierarchy, which this
+    # run judges; slack at the top's ports, whose budgets count from the
+    # mean clock arrival of the top's own registers in the top's sign-off
+    # run but of every register here, is given for information
+    foreach check {setup hold} min_max {max min} {
+        lassign [path_slack $min_max [list -from [all_registers] -to [all_registers]]] worst total
+        line slack $check worst $worst
+        line slack $check total $total
+        lassign [path_slack $min_max [list -from [all_inputs]]] in_worst
+        lassign [path_slack $min_max [list -to [all_outputs]]] out_worst
+        line ports $check [format %.2f [expr {min($in_worst, $out_worst)}]]
+    }
     report_checks -path_delay max -format full_clock_expanded -digits 2 > $::out_dir/${mode}_${corner}_paths.rpt
     report_checks -path_delay min -format full_clock_expanded -digits 2 >> $::out_dir/${mode}_${corner}_paths.rpt
     report_checks -path_delay max -group_path_count 20 -format end -digits 2 >> $::out_dir/${mode}_${corner}_paths.rpt
@@ -329,6 +353,7 @@ proc session_report {mode corner rows pending pending_file} {
     set lines {}
     set missed {}
     set slack {}
+    set ports {}
     set boundary {}
     set arrival {}
     set times {}
@@ -336,6 +361,7 @@ proc session_report {mode corner rows pending pending_file} {
     foreach row $rows {
         switch [lindex $row 0] {
             slack { dict set slack [lindex $row 1] [lindex $row 2] [lindex $row 3] }
+            ports { dict set ports [lindex $row 1] [lindex $row 2] }
             boundary { dict set boundary [lindex $row 1] [lindex $row 2] [lindex $row 3] [lrange $row 4 end] }
             arrival { dict set arrival [lindex $row 1] [lindex $row 2] [lindex $row 3] [lrange $row 4 end] }
             time { dict set times [lindex $row 1] [lindex $row 2] }
@@ -345,7 +371,7 @@ proc session_report {mode corner rows pending pending_file} {
         }
     }
 
-    # Overall slack against the pending list
+    # Register-to-register slack against the pending list
     lappend lines "" "$mode mode, $corner corner: $cells cells, [format %.0f [dict get $times boundary]] s"
     if {$top_spef eq "none"} {
         lappend lines "  the top's nets carry no parasitics (not extracted)"
@@ -366,6 +392,10 @@ proc session_report {mode corner rows pending pending_file} {
         }
         dict set verdicts $check $verdict
         lappend lines [format "  %-6s worst %9.2f  TNS %12.2f  %s" $check $worst $total $verdict]
+    }
+    foreach check {setup hold} {
+        lappend lines [format "  %-6s at the ports %9.2f  (budgets judged by the top's sign-off run)" \
+            $check [dict get $ports $check]]
     }
 
     # Boundary table
@@ -393,7 +423,8 @@ proc session_report {mode corner rows pending pending_file} {
         "\"cells\": $cells" "\"seconds\": [dict get $times boundary]" \
         "\"top_parasitics\": [json_string $top_spef]"]
     foreach check {setup hold} {
-        lappend entry "\"${check}_worst_ps\": [dict get $slack $check worst]" \
+        lappend entry "\"${check}_ports_ps\": [dict get $ports $check]" \
+            "\"${check}_worst_ps\": [dict get $slack $check worst]" \
             "\"${check}_tns_ps\": [dict get $slack $check total]" \
             "\"${check}_verdict\": [json_string [dict get $verdicts $check]]"
     }
@@ -469,12 +500,15 @@ proc run_report {} {
         close $input
     }
     lappend report "" \
+        "setup, hold: worst and total negative slack of the paths from register to register, across" \
+        "and inside the tiles, which decide the verdict. at the ports: worst slack from the top's" \
+        "inputs and to its outputs, for information; their budgets count from the register nearest" \
+        "the mean clock arrival, which here is taken over the tiles' registers too, and the top's" \
+        "sign-off run judges them against its own registers." \
         "boundary: worst slack through the tile's header and register inputs (T2 and the bus stage" \
         "to S1) and through its key and register outputs (S5 to T3 and the bus stage). launch and" \
         "capture: register count, mean clock arrival and its spread, midway between early and late." \
-        "skew: capture mean less launch mean, aimed within $::skew_aim. The port budgets of the SDC" \
-        "refer here to the mean clock arrival of every register, the tiles' included, where the" \
-        "top's sign-off run counts only the top's own registers."
+        "skew: capture mean less launch mean, aimed within $::skew_aim."
 
     set verdict [expr {[llength $failures] ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"}]
     foreach failure $failures {

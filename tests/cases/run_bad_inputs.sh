@@ -5,10 +5,12 @@ cd "$(dirname "$0")/../.."
 scratch=build/selftest
 mkdir -p "$scratch"
 failures=0
+checks=0
 
 expect_failure() {
   local name=$1 pattern=$2
   shift 2
+  checks=$((checks + 1))
   if "$@" > "$scratch/$name.log" 2>&1; then
     echo "FAIL $name: the check passed on a bad input"
     failures=$((failures + 1))
@@ -99,5 +101,5 @@ expect_failure ir_top_drop "VDD   u_tile5 .* FAIL" \
 expect_failure ir_no_top "no_top_run/report.json is missing" \
   python3 scripts/ir_report.py --tile "$scratch/ir_top_drop/tile" --top "$scratch/no_top_run"
 
-echo "$failures of 11 bad-input checks misbehaved"
+echo "$failures of $checks bad-input checks misbehaved"
 [ "$failures" -eq 0 ]
