@@ -2,9 +2,13 @@ include = ["signoff/kb_top.limits.toml", "signoff/kb_top.bumps.toml"]
 design = "designs/kb_top.json"
 patience = 4
 
-# A whole run can read a copy of the layout by -D layout=FOLDER
+# A whole run can read a copy of the layout by -D layout=FOLDER, a copy of
+# the tile's views by -D tile=FOLDER, and the tile's whole run that they
+# passed in by -D tile_run=FOLDER
 [vars]
 layout = "build/kb_top"
+tile = "build/kb_tile"
+tile_run = "build/signoff/kb_tile"
 
 [files]
 synth = "$layout/synth.v"
@@ -13,9 +17,10 @@ gds = "$layout/final.gds"
 
 [[macro]]
 name = "kb_tile"
-lef = "build/kb_tile/abstract/kb_tile.lef"
-gds = "build/kb_tile/final.gds"
-lib = { slow = "build/kb_tile/abstract/kb_tile_slow.lib", fast = "build/kb_tile/abstract/kb_tile_fast.lib", typical = "build/kb_tile/abstract/kb_tile_typical.lib" }
+lef = "$tile/abstract/kb_tile.lef"
+gds = "$tile/final.gds"
+lib = { slow = "$tile/abstract/kb_tile_slow.lib", fast = "$tile/abstract/kb_tile_fast.lib", typical = "$tile/abstract/kb_tile_typical.lib" }
+report = "$tile_run/report.json"
 
 [[mode]]
 name = "func"
