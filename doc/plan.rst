@@ -326,6 +326,98 @@ the top's own cells, and 0.6 % (3.8 mV) for the tile, from its pins to its
 cells. The peak workload is back-to-back minimum frames with random header
 contents and every lane on a two-segment profile.
 
+Power and drop are taken at the typical corner (0.70 V, 25 C), the sign-off
+command's default, and each drop is judged as a share of the supply. That
+share hardly depends on the corner: switching current is the switched
+capacitance times the supply and the frequency, so its drop scales with the
+supply, and leakage was 0.06 mW of the tile's 32.3 mW at the typical
+corner (run r11), under 2 % of the total even at ten times that at the slow
+corner. The typical corner gives the larger power figure of the two.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - level
+     - layer
+     - direction
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - where
+     - vias down
+   * - tile
+     - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (cell rows)
+     - every row
+     - M1 to M2 at every crossing
+   * - tile
+     - M5
+     - vertical
+     - 0.312, 0.072 apart
+     - 2.16
+     - whole tile, offset 0.3
+     - M2 to M5 at every rail crossing
+   * - tile
+     - M6
+     - horizontal
+     - 0.288, 0.096 apart
+     - 5.4
+     - the four stretches between the top's three M6 bands; the supply pins
+     - M5 to M6
+   * - top
+     - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rows of the strips
+     - M1 to M2
+   * - top
+     - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - strips, not over tiles or the central channel
+     - M2 to M5
+   * - top
+     - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - strips, not over tiles or the central channel
+     - M5 to M6
+   * - top
+     - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - whole die, over the tiles too
+     - M6 to M7 (cut pitch 0.34 x 0.08 um), onto the top's and the tiles'
+       M6 straps
+   * - top
+     - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - whole die
+     - M7 to M8
+   * - top
+     - M9
+     - vertical
+     - 1.6
+     - 5.4
+     - whole die, under the bumps
+     - M8 to M9 (cut pitch 0.114 um)
+
+The bumps stand on a 50 um grid centred on the die, 9 columns by 12 rows
+(108 bumps, 54 of each net),
+VDD at the south-west corner and the nets alternating in both directions.
+Each bump lands on a 16 um square pad on M9 and feeds every M9 strap of its
+own net under the pad, at points 4 um apart along the strap.
+``scripts/bumps.tcl`` writes the assignment (``build/kb_top/bumps.csv``,
+one line a bump with its row, column, net and centre) and the feed points
+that sign-off reads (``signoff/kb_top.bumps.toml``).
+
 Sizes
 -----
 

@@ -1,9 +1,9 @@
 r01: trial synthesis and the lane count
 =======================================
 
-The requirements set ``LANES`` at trial synthesis to the value whose total of
-eight tiles and the top's own cells comes nearest 315,000. We synthesized the
-tile at one, two and three lanes with the project's synthesis script (SS
+The specification sets ``LANES`` at trial synthesis to the value whose total of
+eight tiles and the top's own cells comes nearest 315,000. The
+tile was synthesized at one, two and three lanes with the project's synthesis script (SS
 Liberty, all three Vt flavours, registers kept, no scan) and the top at
 three lanes with the tiles as black boxes (``make tile-counts``,
 ``make top-synth``).
@@ -38,8 +38,8 @@ three lanes with the tiles as black boxes (``make tile-counts``,
 
 The top's own logic synthesized to 22,307 cells at three lanes, 10,921 of
 them flip-flops. Its T3 key register has 1,360 fewer flip-flops at two lanes
-and 2,720 fewer at one, with as many inverters on their outputs, so we put
-the top at about 19,600 and 16,900 cells there rather than run it again.
+and 2,720 fewer at one, with as many inverters on their outputs, so the top
+was put at about 19,600 and 16,900 cells there rather than run it again.
 Eight tiles and the top then come to about 149,000, 218,000 and 287,000
 cells, so three lanes is nearest and ``LANES`` = 3 was set in the RTL
 package. The plan's estimate of 36,000 cells a tile at two lanes was high:

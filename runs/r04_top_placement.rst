@@ -8,7 +8,7 @@ south strip to each tile's bus stage, missed by 71 ps on 9 endpoints::
     u_core_regs (south strip) -> g_bus[6].u_tile_bus (row 3)   -71.0
     read data back from row 3                                  -43.0
 
-The hop is over 500 um. We added a relay register halfway up the west strip
+The hop is over 500 um. A relay register was added halfway up the west strip
 (``kb_bus_relay``, with its own placement region), which also merges the
 eight return words, so no hop is longer than about 300 um. The same run
 showed 2,104 slew violations into T3 from the west tiles' key outputs, which

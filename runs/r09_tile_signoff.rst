@@ -17,7 +17,7 @@ peaked at 7.3 mV inside the three M6 bands (y = 52 to 68 um and 96 to
 bands carry no M6 strap, because the top keeps them, so their cells are fed
 only by the M5 straps from the nearest M6 strap outside the band, and
 through the thin M1 and M2 rails to the nearest M5 strap, up to 2.7 um
-away. We halved the M5 strap pitch to 2.7 um, which halves both paths. The
+away. The M5 strap pitch was halved to 2.7 um, which halves both paths. The
 tile still routes with no router DRC violation and meets timing (setup
 +18.9 ps, hold +30.7 ps at SS from the flow's own reports).
 
