@@ -1,9 +1,13 @@
 # kb_tile power grid: M1/M2 rails, M5 and M6 straps, supply pins on M6
 
 set rail_width 0.018
-set m5_width 0.216
+# M5 carries the current of the cells under the top's M6 bands, where the
+# tile has no M6 strap, to the M6 straps beside the band. At 0.216 um every
+# 2.7 um, the key drivers at the east edge of the upper band dropped 5.2 mV
+# on VSS (0.74 %, limit 0.6 %; whole run r12); M5 was 39 % used.
+set m5_width 0.312
 set m5_spacing 0.072
-set m5_pitch 2.7
+set m5_pitch 2.16
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
