@@ -108,3 +108,45 @@ reason = "the segment bit of a segment 0 tag is 0 by definition (interface docum
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Crossings between the core clock and the register clock, and the reset
+# pins (interface document, Clocks and resets and Register port)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.core_ack", "u_core_regs.core_busy", "u_reg_front.request"]
+reason = "four-phase request and acknowledge of the register port: each level crosses through a two-stage kb_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.meta"]
+reason = "register reset pin, asynchronous, synchronized into reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta"]
+reason = "core reset pin, asynchronous, synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.q"]
+reason = "the core's synchronized reset, seen by the register front end through its own two-stage kb_sync, so that no request is captured while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.held_write", "u_reg_front.held_addr", "u_reg_front.held_wdata", "u_reg_front.held_replay"]
+to = ["u_core_regs.bus_write", "u_core_regs.bus_addr", "u_core_regs.bus_wdata", "u_core_regs.command_replay", "u_core_regs.command_target"]
+reason = "held request fields, stable from before the request rises until the acknowledge is seen; the core copies them only once its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.read_data"]
+to = ["u_reg_front.cfg_rdata"]
+reason = "read data, stable from before the core's acknowledge rises until the request falls; the front end captures it only once its synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+reason = "scan data, read only in shift mode; in this mode scan_en = 0 deselects it inside the tiles, whose timing model keeps the scan inputs' arcs"
