@@ -1,0 +1,17 @@
+name,figure,value
+kb_tile,bench_key_rate_pct,100
+kb_tile,bench_latency_cycles,8
+kb_tile,bench_window_end_ns,14478
+kb_tile,bench_window_start_ns,13673
+kb_tile,cell_area_um2,7235.89
+kb_tile,core_area_um2,12407.6
+kb_tile,die_area_um2,12896.6
+kb_tile,excepted_endpoints,0
+kb_tile,exceptions,2
+kb_tile,hold_slack_ns,0.008175
+kb_tile,period_ns,0.671
+kb_tile,power_mw,34.2785
+kb_tile,setup_slack_ns,0.021855
+kb_tile,synth_cells,33066
+kb_tile,timed_endpoints,42956
+kb_tile,wire_length_um,385838
