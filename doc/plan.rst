@@ -454,3 +454,15 @@ and the top's own cells comes nearest 315,000. The tile synthesized to
 16,525, 24,743 and 33,066 cells at one, two and three lanes, so eight tiles
 and the top come to about 150,000, 220,000 and 290,000 cells, and
 ``LANES`` = 3 is chosen. A packet then gets 24 keys.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit bcdbe7f, the last commit that changed
+``rtl/``. The first pass through layout and sign-off at both levels called
+for no RTL change: the slew, drop and port-budget faults it found were
+mended in the floorplans, the grid, the port drivers and the clock tree.
+The bench covers 100 % of the RTL's lines and branches, and the mutant draws
+pass at the sign-off command's bars at both levels. From here, a change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit.

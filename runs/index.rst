@@ -131,3 +131,33 @@ empty until a level is routed.
      - 0
      - 7,306
      - `r11 <r11_tile_ir.rst>`_
+   * - r12
+     - kb_tile
+     - four-times output drivers; whole sign-off run
+     - 32.6
+     - 0
+     - 8.2 (FF)
+     - 55 tracks
+     - 0
+     - 7,247
+     - `r12 <r12_tile_drivers.rst>`_
+   * - r13
+     - kb_tile
+     - M5 0.312 um every 2.16 um; whole run with ``--record``
+     - 21.9
+     - 0
+     - 8.2 (FF)
+     - 372 tracks
+     - 0
+     - 7,236
+     - `r13 <r13_tile_signoff.rst>`_
+   * - r15
+     - kb_tile
+     - whole run on the layout of r13: ``SIGNOFF PASS``
+     - 21.9
+     - 0
+     - 8.2 (FF)
+     - 372 tracks
+     - 0
+     - 7,236
+     - `r13 <r13_tile_signoff.rst>`_
