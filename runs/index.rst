@@ -161,3 +161,23 @@ empty until a level is routed.
      - 0
      - 7,236
      - `r13 <r13_tile_signoff.rst>`_
+   * - r14
+     - kb_top
+     - key receivers, T3 by the key pins, hold aimed 16 ps; flat timing
+     - 12.0
+     - 0
+     - 16.0 (FF)
+     - 0
+     - 0
+     - 9,116
+     - `r14 <r14_top_signoff.rst>`_
+   * - r16
+     - kb_top
+     - whole sign-off run on the layout of r14 (unfinished)
+     - 15.2
+     -
+     - 15.2 (FF)
+     - 0
+     -
+     - 9,116
+     - `r14 <r14_top_signoff.rst>`_
