@@ -173,7 +173,7 @@ empty until a level is routed.
      - `r14 <r14_top_signoff.rst>`_
    * - r16
      - kb_top
-     - whole sign-off run on the layout of r14 (unfinished)
+     - whole sign-off run on the layout of r14 (unfinished; slack passes)
      - 15.2
      -
      - 15.2 (FF)

@@ -103,8 +103,10 @@ was written::
 
     PASS  lock, size, structure, design, equiv, rtl, bench (13 of 13 items),
           coverage, crossings (9 of 9), gatesim (18 of 18), mutants,
-          placement, grid, macros, power
+          placement, grid, macros, power, lvs (7 of 7, 7,513 s),
+          electrical (13 of 13), parasitics, corners, slack (36 of 36, 7,978 s)
     N/A   frozen, rebuilt, antenna
+    note  slack: timed by the project's Liberty views as given, not flat: kb_tile
 
 Power: every tile counts with the 34.28 mW of its own run, and the drop
 analysis of VDD summed 382 mW for the top with its eight tiles. Its log
@@ -117,12 +119,9 @@ every 10.8 um) onto the tile's M6 pins, so the M7 straps and their vias
 over the tiles are where the grid is to be made denser. The row stands in
 ``signoff/pending``.
 
-Not yet reported: the VSS drop, timing (slack, clocks, electrical, sdc,
-constrained, exceptions, corners, parasitics), routing, DRC, LVS, levels,
-goals, faults and record. The timing sessions of func mode at all three
-corners and shift mode at SS had written their path reports, five paths a
-path group: the least setup slack in them is +15.2 ps at SS (header inputs
-into T1), +137.0 ps at TT and +192.9 ps at FF, and the least hold slack
-+36.2 ps at SS, +23.2 ps at TT and +15.2 ps at FF (between two of T3's
-key registers);
-the command's verdict on them had not been printed.
+Not yet reported: the VSS drop, clocks, sdc, constrained, exceptions,
+routing, DRC, levels, goals, faults and record. The timing sessions' path
+reports, five paths a path group, give the least setup slack as +15.2 ps at
+SS (header inputs into T1), +137.0 ps at TT and +192.9 ps at FF in func
+mode, and the least hold slack as +36.2 ps at SS, +23.2 ps at TT and
++15.2 ps at FF (between two of T3's key registers).
