@@ -382,14 +382,37 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) scripts/
 IR_TILE_RUN ?= $(BUILD)/signoff/kb_tile
 IR_TOP_RUN ?= $(BUILD)/signoff/kb_top
 
-.PHONY: ir-report
+IR_CHECK := $(BUILD)/ir_check
+
+.PHONY: ir-report ir-check
 ir-report:
 	python3 scripts/ir_report.py --tile $(IR_TILE_RUN) --top $(IR_TOP_RUN) --out $(BUILD)/ir
+	python3 scripts/ir_report.py --tile $(IR_TILE_RUN) --top $(IR_TOP_RUN) --top-solved $(IR_CHECK) --out $(BUILD)/ir_router
+
+# Stand-in for the sign-off's drop check of the top while it is pending: the
+# same powers, feed points and layer resistances, solved by the layout tool,
+# which spreads each tile's current along its supply pins. The supply is the
+# typical corner's, where the sign-off takes power; the feed point's side is
+# the M9 strap's width (flow/kb_top/grid.tcl).
+IR_DB ?= $(BUILD)/kb_top/final.odb
+IR_VOLTS ?= 0.70
+IR_FEED_UM ?= 1.6
+ir-check:
+	python3 scripts/ir_check.py prepare --top-run $(IR_TOP_RUN) --tile-run $(IR_TILE_RUN) \
+	  --bumps signoff/kb_top.bumps.toml --rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(TECH_LEF) \
+	  --volts $(IR_VOLTS) --feed-um $(IR_FEED_UM) --out $(IR_CHECK)
+	rm -f $(IR_CHECK)/*.voltage.csv
+	for net in VDD VSS; do \
+	  IR_DB=$(IR_DB) IR_DIR=$(IR_CHECK) IR_NET=$$net IR_VOLTS=$(IR_VOLTS) \
+	    $(PNR_RUN) scripts/ir_check.tcl > $(IR_CHECK)/$$net.log 2>&1 || { tail -n 20 $(IR_CHECK)/$$net.log; exit 1; }; \
+	done
+	python3 scripts/ir_check.py judge --dir $(IR_CHECK) --limits signoff/kb_top.limits.toml --loads $(IR_TOP_RUN)
 
 help: help-flat
 help-flat:
 	@echo "make flat-timing     time the top flat with every tile copy, each mode at SS and FF (build/flat)"
-	@echo "make ir-report       IR drop of each rail at each tile instance, top and tile added, at 1.25 x power (build/ir)"
+	@echo "make ir-report       IR drop of each rail at each tile instance, top and tile added, at 1.25 x power (build/ir, build/ir_router)"
+	@echo "make ir-check        the top's IR drop by the layout tool's solver, the stand-in for the pending sign-off item (build/ir_check)"
 
 # The README's layout picture, a reduced copy of the routed top's picture
 .PHONY: doc-pictures
@@ -407,7 +430,7 @@ signoff-top: $(BUILD)/kb_top/final.gds signoff-tile
 	signoff run signoff/kb_top.toml -j $(SIGNOFF_CORES)
 
 signoff: signoff-top
-	$(MAKE) flat-timing ir-report fourstate tile-scan-shift top-scan-shift tile-check-floorplan top-check-floorplan
+	$(MAKE) flat-timing ir-check ir-report fourstate tile-scan-shift top-scan-shift tile-check-floorplan top-check-floorplan
 	python3 scripts/check_slack.py kb_tile kb_top
 
 help: help-signoff

@@ -78,8 +78,8 @@ def read_survey(folder):
     return {name for name, cell in masters.items() if cell in signal_masters}
 
 
-def read_voltages(folder, rail):
-    path = folder / "ir" / f"{rail}.voltage.csv"
+def read_voltages(folder, rail, solved=None):
+    path = (solved if solved else folder / "ir") / f"{rail}.voltage.csv"
     if not path.exists():
         raise Missing(f"{path} is missing")
     rows = []
@@ -96,10 +96,16 @@ def read_voltages(folder, rail):
     return path, rows
 
 
-def ideal_volts(folder, rail):
-    """The voltage that the solver held at the sources, from its log."""
+def ideal_volts(folder, rail, solved=None):
+    """The voltage that the solver held at the sources, from its log, or
+    from the inputs of the layout tool's solve (make ir-check)."""
     if rail == "VSS":
         return 0.0
+    if solved:
+        path = solved / "inputs.json"
+        if not path.exists():
+            raise Missing(f"{path} is missing: run make ir-check first")
+        return float(json.loads(path.read_text())["volts"])
     path = folder / "ir" / f"{rail}.log"
     if not path.exists():
         raise Missing(f"{path} is missing")
@@ -109,9 +115,9 @@ def ideal_volts(folder, rail):
     return float(match[1])
 
 
-def drops(folder, rail, rows):
+def drops(folder, rail, rows, solved=None):
     """Each row's drop in mV below the ideal supply, or above ground."""
-    ideal = ideal_volts(folder, rail)
+    ideal = ideal_volts(folder, rail, solved)
     return ideal, [(row, abs(row[4] - ideal) * 1e3) for row in rows]
 
 
@@ -139,11 +145,13 @@ def tile_part(folder, report, loads, rail):
     return ideal, worst, where
 
 
-def top_parts(folder, report, loads, rail):
+def top_parts(folder, report, loads, rail, solved=None):
     """The top's worst cell outside the tiles, and its drop at each tile's
-    supply pins, which the solver reports as the tile instance's rows."""
-    path, rows = read_voltages(folder, rail)
-    ideal, found = drops(folder, rail, rows)
+    supply pins, which the solver reports as the tile instance's rows.
+    With solved, the voltages come from the layout tool's solve of the top
+    (make ir-check) and are held against its own summary."""
+    path, rows = read_voltages(folder, rail, solved)
+    ideal, found = drops(folder, rail, rows, solved)
     own = [(drop, row[0]) for row, drop in found if row[0] in loads and row[0] not in TILES]
     if not own:
         raise Missing(f"{path}: no top cell has a voltage")
@@ -154,10 +162,20 @@ def top_parts(folder, report, loads, rail):
             raise Missing(f"{path} has no row for {tile}")
         parts[tile] = max(pins, key=first)
 
-    # The report's drop is the worst load, top cell or tile
-    quoted, quoted_where = signoff_drop_mv(report, rail, folder / "report.json")
     own_worst = max(own, key=first)
     worst_load = max([own_worst[0]] + [part[0] for part in parts.values()])
+    if solved:
+        summary_path = solved / "summary.json"
+        if not summary_path.exists():
+            raise Missing(f"{summary_path} is missing: make ir-check did not judge")
+        rail_summary = json.loads(summary_path.read_text())["rails"][rail]
+        quoted = max([rail_summary["cell_mv"]] + list(rail_summary["tiles_mv"].values()))
+        if not agree(worst_load, quoted):
+            raise Missing(f"{path}: worst load drop {worst_load:.4f} mV, but {summary_path} gives {quoted:.4f} mV")
+        return ideal, own_worst, parts
+
+    # The report's drop is the worst load, top cell or tile
+    quoted, quoted_where = signoff_drop_mv(report, rail, folder / "report.json")
     if not agree(worst_load, quoted):
         raise Missing(f"{path}: worst load drop {worst_load:.4f} mV, but the report gives {quoted} mV at {quoted_where}")
     return ideal, own_worst, parts
@@ -167,6 +185,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", type=Path, default=Path("build/signoff/kb_tile"), help="sign-off folder of the tile's whole run")
     parser.add_argument("--top", type=Path, default=Path("build/signoff/kb_top"), help="sign-off folder of the top's whole run")
+    parser.add_argument("--top-solved", type=Path, help="take the top's part from the layout tool's solve in this folder (make ir-check)")
     parser.add_argument("--out", type=Path, help="folder for report.txt and summary.json")
     arguments = parser.parse_args()
 
@@ -184,9 +203,12 @@ def main():
                      f"mode {tile_power[2]}, corner {tile_power[3]} ({arguments.tile})")
         lines.append(f"top part at the top's run: {top_power[0]:.4g} mW, each tile at its own run's power, "
                      f"run {top_power[1]}, mode {top_power[2]}, corner {top_power[3]} ({arguments.top})")
+        if arguments.top_solved:
+            lines.append(f"top part solved by the layout tool's solver ({arguments.top_solved}), "
+                         f"in place of the sign-off's drop check")
         for rail in RAILS:
             tile_ideal, tile_worst, tile_where = tile_part(arguments.tile, tile_report, tile_loads, rail)
-            top_ideal, own_worst, parts = top_parts(arguments.top, top_report, top_loads, rail)
+            top_ideal, own_worst, parts = top_parts(arguments.top, top_report, top_loads, rail, arguments.top_solved)
             lines.append(f"{rail}: solved at {tile_ideal:.3f} V in the tile's run and {top_ideal:.3f} V in the top's, "
                          f"tile's worst cell {tile_where}")
             for tile in TILES:

@@ -101,5 +101,26 @@ expect_failure ir_top_drop "VDD   u_tile5 .* FAIL" \
 expect_failure ir_no_top "no_top_run/report.json is missing" \
   python3 scripts/ir_report.py --tile "$scratch/ir_top_drop/tile" --top "$scratch/no_top_run"
 
+# IR check by the layout tool's solver: the same stand-in's top voltages,
+# judged against the top's limit, a folder where the solver did not run, and
+# the IR sum from a solve that was not judged
+rm -rf "$scratch/ir_check_drop" "$scratch/ir_check_unsolved" "$scratch/ir_check_unjudged"
+mkdir -p "$scratch/ir_check_drop" "$scratch/ir_check_unsolved" "$scratch/ir_check_unjudged"
+for folder in ir_check_drop ir_check_unjudged; do
+  cp "$scratch/ir_top_drop/top/ir/VDD.voltage.csv" "$scratch/ir_top_drop/top/ir/VSS.voltage.csv" "$scratch/$folder/"
+done
+for folder in ir_check_drop ir_check_unsolved ir_check_unjudged; do
+  echo '{"volts": 0.63, "power_mw": 212.5, "tile_mw": 12.84, "feed_um": 1.6}' > "$scratch/$folder/inputs.json"
+done
+expect_failure ir_check_drop "VDD   u_tile5 .* FAIL" \
+  python3 scripts/ir_check.py judge --dir "$scratch/ir_check_drop" --limits signoff/kb_top.limits.toml \
+    --loads "$scratch/ir_top_drop/top"
+expect_failure ir_check_unsolved "the solver did not run" \
+  python3 scripts/ir_check.py judge --dir "$scratch/ir_check_unsolved" --limits signoff/kb_top.limits.toml \
+    --loads "$scratch/ir_top_drop/top"
+expect_failure ir_sum_unsolved "summary.json is missing" \
+  python3 scripts/ir_report.py --tile "$scratch/ir_top_drop/tile" --top "$scratch/ir_top_drop/top" \
+    --top-solved "$scratch/ir_check_unjudged"
+
 echo "$failures of $checks bad-input checks misbehaved"
 [ "$failures" -eq 0 ]
