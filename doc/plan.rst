@@ -326,6 +326,14 @@ the top's own cells, and 0.6 % (3.8 mV) for the tile, from its pins to its
 cells. The peak workload is back-to-back minimum frames with random header
 contents and every lane on a two-segment profile.
 
+The sign-off's drop analysis draws a tile's current from one point at the
+middle of each of its supply pins, where the tile draws it along the whole
+pin. So a VDD and a VSS M7 strap stand 0.2 um apart over each tile's
+centre line, and the M7 pitch divides the distance between the two
+columns' centre lines. ``make ir-check`` solves the top again with the
+layout tool's solver, which spreads a tile's current along its pins, as a
+cross-check of the tiles' part (run r17 gives both).
+
 Power and drop are taken at the typical corner (0.70 V, 25 C), the sign-off
 command's default, and each drop is judged as a share of the supply. That
 share hardly depends on the corner: switching current is the switched
@@ -376,8 +384,10 @@ corner. The typical corner gives the larger power figure of the two.
      - M5
      - vertical
      - 0.12
-     - 5.4
-     - strips, not over tiles or the central channel
+     - 2.7; one more strap of a net whose strap stands over 2 um inside
+       the strips' row ends beside the tiles
+     - strips, not over tiles, the central channel or the gaps between
+       the strips' rows and the tiles' outer edges
      - M2 to M5
    * - top
      - M6
@@ -389,8 +399,8 @@ corner. The typical corner gives the larger power figure of the two.
    * - top
      - M7
      - vertical
-     - 0.544
-     - 10.8
+     - 0.544, VDD and VSS 0.2 apart
+     - 11.36, a pair over each tile's centre line
      - whole die, over the tiles too
      - M6 to M7 (cut pitch 0.34 x 0.08 um), onto the top's and the tiles'
        M6 straps

@@ -181,3 +181,14 @@ empty until a level is routed.
      -
      - 9,116
      - `r14 <r14_top_signoff.rst>`_
+   * - r17
+     - kb_top
+     - IR probes; M7 pair over each tile's centre line, M5 every 2.7 um in
+       the strips (r18, a whole run on r14's layout, stopped for it)
+     - -1.1
+     - -1.1
+     - 16.1 (FF)
+     - 6 tracks
+     - 0
+     - 8,894
+     - `r17 <r17_top_ir.rst>`_
