@@ -133,7 +133,7 @@ Flat timing on the kept layout (``make flat-timing``, 96 s): between
 registers, setup +0.57 ps at SS (``u_hdr_broadcast.capture_container[31]``
 to ``tile_hdr_container[3871]``) and hold +8.33 ps at FF in both modes; at
 the ports +0.58 ps setup at SS and +13.75 ps hold at FF. Boundary skew
-reached 21.9 ps at ``u_tile1``'s inputs (T2 clocked before S1), with 55.4 ps
+reached 21.9 ps at ``u_tile1``'s inputs (T2 clocked after S1), with 55.4 ps
 of setup and 185.5 ps of hold left there.
 
 The kept grid is in ``flow/kb_top/grid.tcl`` (commit d417312), and
