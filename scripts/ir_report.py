@@ -10,7 +10,6 @@ from pathlib import Path
 
 RAILS = ("VDD", "VSS")
 TILES = [f"u_tile{number}" for number in range(8)]
-SUPPLY_V = 0.63
 LIMIT_PCT = 3.0
 SCALE = 1.25
 
@@ -189,8 +188,8 @@ def main():
     parser.add_argument("--out", type=Path, help="folder for report.txt and summary.json")
     arguments = parser.parse_args()
 
-    limit_mv = LIMIT_PCT / 100 * SUPPLY_V * 1e3
     lines = []
+    supplies = set()
     rows = []
     try:
         tile_report = read_report(arguments.tile)
@@ -209,6 +208,8 @@ def main():
         for rail in RAILS:
             tile_ideal, tile_worst, tile_where = tile_part(arguments.tile, tile_report, tile_loads, rail)
             top_ideal, own_worst, parts = top_parts(arguments.top, top_report, top_loads, rail, arguments.top_solved)
+            if rail == "VDD":
+                supplies |= {tile_ideal, top_ideal}
             lines.append(f"{rail}: solved at {tile_ideal:.3f} V in the tile's run and {top_ideal:.3f} V in the top's, "
                          f"tile's worst cell {tile_where}")
             for tile in TILES:
@@ -226,25 +227,34 @@ def main():
             (arguments.out / "summary.json").write_text(json.dumps({"verdict": "IR REPORT FAIL", "error": str(error)}) + "\n")
         return 1
 
+    # Each drop is a share of the supply at which it was solved (the
+    # specification's Power section): the power, and with it the drop,
+    # scales with the supply, so the share holds at the slow corner's 0.63 V
+    if len(supplies) != 1:
+        text = f"IR FAIL: the runs solved VDD at different supplies {sorted(supplies)}\nIR REPORT FAIL"
+        print(text)
+        return 1
+    supply_v = supplies.pop()
+    limit_mv = LIMIT_PCT / 100 * supply_v * 1e3
     failures = 0
     table = [f"{'rail':4}  {'instance':9}  {'top mV':>7}  {'tile mV':>7}  {'sum 1x':>7}  {'sum 1.25x':>9}  "
-             f"{'% of 0.63 V':>11}  {'limit mV':>8}  verdict"]
+             f"{'% of supply':>11}  {'limit mV':>8}  verdict"]
     for row in rows:
         row["sum_mv"] = row["top_mv"] + row["tile_mv"]
         row["scaled_mv"] = SCALE * row["sum_mv"]
-        row["scaled_pct"] = 100 * row["scaled_mv"] / 1e3 / SUPPLY_V
+        row["scaled_pct"] = 100 * row["scaled_mv"] / 1e3 / supply_v
         row["pass"] = row["scaled_mv"] <= limit_mv
         failures += not row["pass"]
         table.append(f"{row['rail']:4}  {row['instance']:9}  {row['top_mv']:7.3f}  {row['tile_mv']:7.3f}  "
                      f"{row['sum_mv']:7.3f}  {row['scaled_mv']:9.3f}  {row['scaled_pct']:11.3f}  {limit_mv:8.2f}  "
                      f"{'pass' if row['pass'] else 'FAIL'}  {row['where']}")
     verdict = "IR REPORT FAIL" if failures else "IR REPORT PASS"
-    text = "\n".join(lines + [""] + table + ["", f"{failures} of {len(rows)} over {LIMIT_PCT} % of {SUPPLY_V} V at {SCALE} x power", verdict])
+    text = "\n".join(lines + [""] + table + ["", f"{failures} of {len(rows)} over {LIMIT_PCT} % of {supply_v:g} V, the supply of both runs, at {SCALE} x power", verdict])
     print(text)
     if arguments.out:
         arguments.out.mkdir(parents=True, exist_ok=True)
         (arguments.out / "report.txt").write_text(text + "\n")
-        summary = {"verdict": verdict, "limit_mv": limit_mv, "scale": SCALE, "supply_v": SUPPLY_V,
+        summary = {"verdict": verdict, "limit_mv": limit_mv, "scale": SCALE, "supply_v": supply_v,
                    "tile_power_mw": tile_power[0], "top_power_mw": top_power[0], "rows": rows}
         (arguments.out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     return 1 if failures else 0
