@@ -192,3 +192,14 @@ empty until a level is routed.
      - 0
      - 8,894
      - `r17 <r17_top_ir.rst>`_
+   * - r19
+     - kb_top
+     - whole run on the layout of r17: 29 checks pass; stopped by the
+       out-of-memory killer before faults, record and the verdict
+     - 1.9
+     - 0
+     - 15.0 (FF)
+     - 6 tracks
+     - 0
+     - 8,894
+     - `r19 <r19_top_signoff.rst>`_
