@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: bench at both levels, the flow at full size, flat timing,
-# early sign-off, equivalence, and the floorplan and scan targets
+# Landing checks: bench, coverage and mutants at both levels, the flow at
+# full size, flat timing, early sign-off, equivalence, and the floorplan and
+# scan targets
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,12 +31,12 @@ run() {
   record "$name" $?
 }
 
-# Bench and mutants run beside the layout flow, on their own cores
+# Bench, coverage and mutants run beside the layout flow, on their own cores
 (
-  signoff run signoff/kb_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function \
+  signoff run signoff/kb_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function \
     > "$results/top_function.log" 2>&1
   echo $? > "$results/top_function.status"
-  signoff run signoff/kb_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_tile_function \
+  signoff run signoff/kb_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_tile_function \
     > "$results/tile_function.log" 2>&1
   echo $? > "$results/tile_function.status"
 ) &
