@@ -422,12 +422,17 @@ doc-pictures: $(BUILD)/kb_top/reports/routed.png
 # Sign-off of both levels from the built layouts, then the project's own
 # checks of what the sign-off command does not measure
 SIGNOFF_CORES ?= 8
+
+# The top's faults check exports the layout once for each fault, one for each
+# core given, at about 5.3 GB apiece; at 8 cores a 48 GB machine ran out of
+# memory there (run r19), at 4 it peaked at 41.9 GB (run r20).
+SIGNOFF_TOP_CORES ?= 4
 .PHONY: signoff signoff-tile signoff-top
 signoff-tile: $(BUILD)/kb_tile/final.gds
 	signoff run signoff/kb_tile.toml -j $(SIGNOFF_CORES)
 
 signoff-top: $(BUILD)/kb_top/final.gds signoff-tile
-	signoff run signoff/kb_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/kb_top.toml -j $(SIGNOFF_TOP_CORES)
 
 signoff: signoff-top
 	$(MAKE) flat-timing ir-check ir-report fourstate tile-scan-shift top-scan-shift tile-check-floorplan top-check-floorplan

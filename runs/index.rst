@@ -203,3 +203,14 @@ empty until a level is routed.
      - 0
      - 8,894
      - `r19 <r19_top_signoff.rst>`_
+   * - r20
+     - kb_top
+     - whole run on the layout of r17, alone at ``-j 4``: ``SIGNOFF PASS
+       kb_top``, figures recorded
+     - 1.9
+     - 0
+     - 15.0 (FF)
+     - 6 tracks
+     - 0
+     - 8,894
+     - `r20 <r20_top_signoff.rst>`_
