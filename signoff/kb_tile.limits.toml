@@ -20,3 +20,8 @@ uncertainty_ns = [0.008, 0.020]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 12900

@@ -58,3 +58,8 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 243200
