@@ -347,6 +347,36 @@ help-sims:
 	@echo "make tile-scan-shift shift a sequence through every chain of the tile's last netlist (build/sims/scan_kb_tile)"
 	@echo "make top-scan-shift  the same at the top, with the tile's netlist in each tile (build/sims/scan_kb_top)"
 
+# Peak workload on the final netlists: the bench's workload run, unchanged, on
+# the top's netlist with the tile's netlist in all eight tiles and the cell
+# models, four-state from X. The bench connects the top by name, so a port
+# that the netlist lacks or sizes differently stops the build; it holds
+# scan_en at 0. The judge takes its bounds from the top's goals.
+WORKLOAD_DIR ?= $(SIMS)/workload
+WORKLOAD_TOP_NETLIST ?= $(kb_top_LAST_NETLIST)
+WORKLOAD_TILE_NETLIST ?= $(kb_tile_LAST_NETLIST)
+WORKLOAD_FILES = rtl/kb_pkg.sv $(WORKLOAD_TILE_NETLIST) $(WORKLOAD_TOP_NETLIST) model/kb_model_pkg.sv tb/kb_tb.sv
+WORKLOAD_LIMITS := signoff/kb_top.limits.toml
+WORKLOAD_SECONDS ?= 300
+
+.PHONY: workload-netlist help-workload
+workload-netlist: $(WORKLOAD_FILES) $(WORKLOAD_LIMITS) $(SIM_CELLS) tests/workload/check_figures.py
+	@mkdir -p $(WORKLOAD_DIR)
+	@rm -f $(WORKLOAD_DIR)/sim.log $(WORKLOAD_DIR)/time.txt $(WORKLOAD_DIR)/report.txt
+	@echo "kb_top: workload on the final netlists"
+	@$(call sim_files,$(WORKLOAD_DIR)/files.f,$(SIM_CELLS),$(WORKLOAD_FILES))
+	@start=$$SECONDS; \
+	  $(call sim_run_bounded,$(WORKLOAD_DIR)/files.f,kb_tb,$(WORKLOAD_DIR)/sim.log,$(WORKLOAD_SECONDS),+test=workload); \
+	  status=$$?; \
+	  echo "kb_top: workload: $$((SECONDS - start)) s, simulator exit $$status" | tee $(WORKLOAD_DIR)/time.txt; \
+	  if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo "kb_top: workload: FAIL, no end within $(WORKLOAD_SECONDS) s"; exit 1; fi; \
+	  if [ $$status -ne 0 ]; then tail -n 25 $(WORKLOAD_DIR)/sim.log; echo "kb_top: workload: FAIL, the simulator exited $$status"; exit 1; fi
+	python3 tests/workload/check_figures.py $(WORKLOAD_DIR)/sim.log $(WORKLOAD_LIMITS) $(WORKLOAD_DIR)/report.txt
+
+help: help-workload
+help-workload:
+	@echo "make workload-netlist  the bench's peak workload on the final netlists of top and tiles (build/sims/workload)"
+
 # Flat timing: the top's last netlist with the tile's routed netlist in every
 # tile instance and each level's parasitics, one timer session for each mode
 # and corner, the modes of a corner side by side
