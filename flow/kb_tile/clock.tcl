@@ -20,3 +20,6 @@ set clock_max_skew 30
 # Hold repair aims 8 ps past zero at both corners. Routing took about 1 ps of
 # it, and flat timing at the top reads hold inside a block a few ps worse.
 set hold_margin 8
+
+# Setup repair aims at zero: the tile's own sign-off kept over 20 ps
+set setup_margin 0

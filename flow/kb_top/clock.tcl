@@ -41,3 +41,8 @@ set block_clock_lag 6.0
 # which lies about 7 ps later at the fast corner. Aimed at 8 ps, as in the
 # tile, the key outputs kept 3.3 ps alone and missed by 3.8 ps flat.
 set hold_margin 16
+
+# Setup repair aims 10 ps past zero. Aimed at zero, the flow's own report,
+# the sign-off and flat timing read the worst header paths 3 ps apart, at
+# -1.1, +1.9 and +0.57 ps (runs r17 and r20).
+set setup_margin 10

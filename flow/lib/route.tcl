@@ -19,9 +19,24 @@ foreach {layers share} $routing_adjustments {
     set_global_routing_layer_adjustment $layers $share
 }
 
-# Global route. The router stops on any edge short of tracks, and the
-# congestion report lists the edges that eat into the reserve.
-global_route -verbose -congestion_report_file $reports/route_congestion.rpt
+# Global route. The router stops on any edge short of tracks. Its own
+# final table gives the overflow over the derated capacity, and the
+# congestion report lists those edges. The router keeps its congestion
+# markers in the database and writes an earlier route's markers again when
+# a later one stores none, so they are cleared before each route.
+proc route_globally {log} {
+    set category [[db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    file delete $::reports/route_congestion.rpt
+    tee -file $log [list global_route -verbose -congestion_report_file $::reports/route_congestion.rpt]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} [read_file $log] -> overflow]} {
+        error "route: no overflow total in the router's report ($log)"
+    }
+    return $overflow
+}
+set first_overflow [route_globally $reports/global_route_first.log]
 estimate_parasitics -global_routing
 
 # A level that balances its clock tree by hand does so again on the global
@@ -43,12 +58,15 @@ repair_design -case_ports -slew_margin $routing_slew_margin -cap_margin $routing
 read_sdc $::env(SDC_FILE)
 
 # Repair on the global wires, then route the changes again
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 join_regions
 detailed_placement
 check_placement
-file delete $reports/route_congestion.rpt
-global_route -verbose -congestion_report_file $reports/route_congestion.rpt
+file delete $reports/route_congestion_first.rpt
+if {[file exists $reports/route_congestion.rpt]} {
+    file copy $reports/route_congestion.rpt $reports/route_congestion_first.rpt
+}
+set overflow [route_globally $reports/global_route.log]
 estimate_parasitics -global_routing
 
 # The second global route moves the clock wires too, so such a level
@@ -58,14 +76,6 @@ if {[file exists $flow/clock_balance.tcl]} {
 }
 report_clock_tree global_route_repaired {SS FF}
 
-# Overflow in tracks over the derated capacity. An edge short of real tracks
-# stops the router, and with no overflow it writes no report.
-set overflow 0
-if {[file exists $reports/route_congestion.rpt]} {
-    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read_file $reports/route_congestion.rpt]] {
-        incr overflow $tracks
-    }
-}
 
 # Detailed route
 set route_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
@@ -97,6 +107,7 @@ set antenna_count [check_antennas -report_file $reports/route_antennas.rpt]
 
 set out [open $reports/route_checks.rpt w]
 puts $out [format "%-28s %d" "global route overflow" $overflow]
+puts $out [format "%-28s %d" "overflow before repair" $first_overflow]
 puts $out [format "%-28s %d" "router DRC violations" $drc_count]
 puts $out [format "%-28s %d" "antenna violations" $antenna_count]
 close $out
