@@ -39,6 +39,18 @@ what = "constant_output"
 names = ["key_tag[1]", "key_tag[9]", "key_tag[17]"]
 reason = "the segment bit of a segment 0 tag is 0 by definition (interface document, Key layout)"
 
+# The tile's own bench at its ports. The top's bench reaches the tile only
+# through the top's bus stage, which stays in reset a cycle longer at each
+# end, so it cannot see the tile's acknowledge in reset.
+[[extra_bench]]
+top = "kb_tile_tb"
+files = ["model/kb_model_pkg.sv", "tb/kb_tile_tb.sv"]
+plusargs = [
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=registers +seed=2",
+  "+test=traffic +seed=3",
+]
+
 # Power and IR drop at the peak workload: the sustained window of back-to-back
 # minimum frames with every lane on a two-segment profile
 [power]
