@@ -109,9 +109,18 @@ configuration of the top lists each one, and each must fail the bench.
      - At three lanes the west tiles' 510 key bits exceed the 457 usable
        tracks of the east tile's bands.
      - minor
-     - About 100 key bits of each west tile use the horizontal channels.
-       At the chosen ``LANES`` = 2 the 340 bits fit the bands.
-     - global routing of the top at the chosen ``LANES``
+     - ``LANES`` is 3. A west tile's keys cross the east tile as 507 wires
+       (the segment bit of each segment 0 tag is constant and unrouted),
+       and an east tile's header and register requests cross the west tile
+       as 732 wires. The floorplan deals each row's wires over the three M6
+       bands, 198 wires to a band, and the horizontal channels beside the
+       tile. As routed, 398 to 407 key wires of each row run in the east
+       tile's bands and 100 to 109 in the channels; of the header and
+       register wires, 444 to 458 run in the west tile's bands and 274 to
+       288 in the channels.
+     - global and detailed routing of the top, run r21 (5 tracks of global
+       route overflow at a crossing box, none in the bands or channels; no
+       router violation)
    * - R2-1
      - Only lane 0 is enabled, and a register write clears its enable as
        packet A enters S2. The lane drains, but no lane is enabled, so the

@@ -235,7 +235,8 @@ for the buses that pass over the tile. A tile 126.9 um tall has
 horizontal bands of a ninth of the tile's height each (14.1 um), centred at a
 sixth, a half and five sixths of the height. The tile's abstract shows the
 bands open, and the tile's M6 supply straps and pins stay outside them.
-After the router's derating about 496 of the kept tracks are usable.
+The top's floorplan deals 90 % of each band's tracks, 198 wires to a band,
+to the wires that cross the tile.
 
 Top
 ~~~
@@ -264,15 +265,15 @@ track grid, so that their M6 pins meet the top's tracks. The die is 416.9 um wid
    * - header, west column
      - from the row's T2 bank straight into the tile's west edge
    * - header, east column
-     - from the row's T2 bank across the row's west tile, about 496 of its
+     - from the row's T2 bank across the row's west tile, 444 to 458 of its
        732 bits (header and register bus) in the free M6 bands and the rest
-       in the horizontal channel beside it, then short jogs in the central
-       channel to the pins
+       in the horizontal channels beside it (run r21), then short jogs in
+       the central channel to the pins
    * - keys, west column
-     - from the central channel across the east tile of the same row, 496
-       of the 510 bits in its free M6 bands and the rest in the horizontal
-       channels, to a receiver at the inner edge of the east strip, then to
-       T3
+     - from the central channel across the east tile of the same row, 398
+       to 407 of the 507 routed bits in its free M6 bands and the rest in
+       the horizontal channels (run r21), to a receiver at the inner edge of
+       the east strip, then to T3
    * - keys, east column
      - from the tile's east edge across the east strip to T3
    * - register bus
@@ -280,9 +281,10 @@ track grid, so that their M6 pins meet the top's tracks. The die is 416.9 um wid
        each tile's bus stage beside its row, crossing to the east column like
        the header
 
-At ``LANES`` = 3 a west tile's keys are 3 x 2 x 85 = 510 bits, 14 more than
-the usable tracks of the east tile's bands, so a few go through the
-horizontal channels above and below the east tile.
+At ``LANES`` = 3 a west tile's keys are 3 x 2 x 85 = 510 bits, of which the
+three constant segment bits are not routed. The floorplan gives each band
+198 wires, 90 % of its tracks, and the router takes about a fifth of the
+key wires through the horizontal channels above and below the east tile.
 
 No buffer can stand over a tile, so a wire across the neighbouring tile is
 driven from one end: a west tile's keys from the tile's own output
@@ -296,11 +298,60 @@ Clock tree across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 T2 and S1, and S5 and T3, are one clock-to-output apart. The tile's clock pin
-is therefore driven early by the tile's own insertion delay, so that the
-registers on both sides of each boundary are clocked within about 15 ps of
-each other at the slow and fast corners. Where this cannot be held, the hold
-margin comes from wire between T2 and the tile edge, and those cells count in
-the top's share. The flat timing run checks the boundary.
+is therefore driven early by the tile's own insertion delay. The tile's tree
+and the top's delay cells do not scale alike from the fast corner to the
+slow one, so one delay at the pin cannot hold both corners. The balance
+sums each group's slow and fast arrivals, which leaves an east tile's S1
+clocked up to about 22 ps before its T2 at SS, while every boundary stays
+within 12 ps at FF.
+
+The skew aim protects hold, and hold binds at FF, so the aim is about 15 ps
+of skew at FF. At SS a skew costs only setup across a boundary whose paths
+are one clock-to-output and a wire, and the aim there is the margin it
+leaves: at least 40 ps of setup and 25 ps of hold at every boundary. Where
+the skew cannot be held, the hold margin comes from wire between T2 and the
+tile edge, and those cells count in the top's share. The flat timing run
+reports every boundary. The worst of run r21 (``make flat-timing``, func
+mode; skew is the capture side's mean arrival less the launch side's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - corner
+     - skew
+     - setup
+     - hold
+   * - T2 to S1, ``u_tile1``
+     - SS
+     - -21.7 ps
+     - +52.4 ps
+     - +185.7 ps
+   * - T2 to S1, ``u_tile7``
+     - SS
+     - -9.3 ps
+     - +42.8 ps
+     - +180.7 ps
+   * - T2 to S1, ``u_tile4``
+     - FF
+     - +11.5 ps
+     - +443.8 ps
+     - +49.4 ps
+   * - S5 to T3, ``u_tile1``
+     - SS
+     - +19.1 ps
+     - +111.5 ps
+     - +32.2 ps
+   * - S5 to T3, ``u_tile1``
+     - FF
+     - -2.0 ps
+     - +339.4 ps
+     - +27.4 ps
+   * - S5 to T3, ``u_tile3``
+     - FF
+     - -11.9 ps
+     - +319.4 ps
+     - +32.2 ps
 
 The top's clock runs on a trunk of repeaters, 60 um apart, from the clock
 pin into an H-tree up each strip, with one tap for each strip and tile row.

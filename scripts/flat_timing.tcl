@@ -6,9 +6,12 @@ set modes $::env(FLAT_MODES)
 set corners $::env(FLAT_CORNERS)
 
 # The registers on both sides of a tile boundary should be clocked within
-# this many ps of each other (specification and plan, Clock tree across the
-# boundary)
+# this many ps of each other at the fast corner, where hold binds; at the
+# slow corner each boundary should keep this much setup and hold (plan,
+# Clock tree across the boundary)
 set skew_aim 15.0
+set slow_setup_aim 40.0
+set slow_hold_aim 25.0
 
 # Tile pins that cross the boundary
 set in_pins {hdr_* cfg_req cfg_write cfg_addr* cfg_wdata*}
@@ -410,7 +413,12 @@ proc session_report {mode corner rows pending pending_file} {
             lassign [dict get $arrival $tile $side launch] launch_count launch_mean launch_min launch_max
             lassign [dict get $arrival $tile $side capture] capture_count capture_mean capture_min capture_max
             set skew [expr {$capture_mean - $launch_mean}]
-            set mark [expr {abs($skew) > $::skew_aim ? "over $::skew_aim" : ""}]
+            if {$corner eq "SS"} {
+                lassign $figures setup hold
+                set mark [expr {$setup < $::slow_setup_aim || $hold < $::slow_hold_aim ? "margin under $::slow_setup_aim / $::slow_hold_aim" : ""}]
+            } else {
+                set mark [expr {abs($skew) > $::skew_aim ? "over $::skew_aim" : ""}]
+            }
             lappend lines [format "  %-8s %-9s %9s %9s %6d %9.2f %9.2f %7d %9.2f %9.2f %7.2f %s" \
                 $tile $label {*}$figures $launch_count $launch_mean [expr {$launch_max - $launch_min}] \
                 $capture_count $capture_mean [expr {$capture_max - $capture_min}] $skew $mark]
@@ -508,7 +516,8 @@ proc run_report {} {
         "boundary: worst slack through the tile's header and register inputs (T2 and the bus stage" \
         "to S1) and through its key and register outputs (S5 to T3 and the bus stage). launch and" \
         "capture: register count, mean clock arrival and its spread, midway between early and late." \
-        "skew: capture mean less launch mean, aimed within $::skew_aim."
+        "skew: capture mean less launch mean, aimed within $::skew_aim at FF; at SS each boundary" \
+        "aims at $::slow_setup_aim ps of setup and $::slow_hold_aim ps of hold."
 
     set verdict [expr {[llength $failures] ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"}]
     foreach failure $failures {
