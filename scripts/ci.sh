@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: bench, coverage and mutants at both levels, the flow at
-# full size, flat timing, early sign-off, equivalence, and the floorplan and
-# scan targets
+# full size, flat timing, early sign-off, equivalence, the floorplan and
+# scan targets, and the peak workload on the routed netlists
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -63,6 +63,7 @@ run bumps diff <(tail -n +3 signoff/kb_top.bumps.toml) build/kb_top/bumps.toml
 run fourstate make fourstate
 run tile_scan_shift make tile-scan-shift
 run top_scan_shift make top-scan-shift
+run workload make workload-netlist THREADS="$threads"
 run selftest make selftest
 
 wait "$function_job"

@@ -122,5 +122,17 @@ expect_failure ir_sum_unsolved "summary.json is missing" \
   python3 scripts/ir_report.py --tile "$scratch/ir_top_drop/tile" --top "$scratch/ir_top_drop/top" \
     --top-solved "$scratch/ir_check_unjudged"
 
+# Workload judge: a run whose latency is over the bound, and one that lost a figure
+printf '%s\n' "FIGURE key_rate_pct 100" "FIGURE latency_cycles 10" "FIGURE window_start_ns 13673" \
+  "FIGURE window_end_ns 14478" "BENCH PASS" > "$scratch/workload_latency_run.log"
+expect_failure workload_latency "latency_cycles 10 is over 9" \
+  python3 tests/workload/check_figures.py "$scratch/workload_latency_run.log" signoff/kb_top.limits.toml \
+    "$scratch/workload_latency.txt"
+grep -v "key_rate_pct" "$scratch/workload_latency_run.log" | sed 's/latency_cycles 10/latency_cycles 8/' \
+  > "$scratch/workload_missing_run.log"
+expect_failure workload_missing "FIGURE key_rate_pct missing" \
+  python3 tests/workload/check_figures.py "$scratch/workload_missing_run.log" signoff/kb_top.limits.toml \
+    "$scratch/workload_missing.txt"
+
 echo "$failures of $checks bad-input checks misbehaved"
 [ "$failures" -eq 0 ]
