@@ -414,10 +414,29 @@ IR_TOP_RUN ?= $(BUILD)/signoff/kb_top
 
 IR_CHECK := $(BUILD)/ir_check
 
+# The slow corner's runs take power and drop at SS, so they get their own
+# folder and skip the layout tool's solve, which is at the typical supply:
+#   make ir-report IR_TILE_RUN=$(BUILD)/signoff/kb_tile_ss_power \
+#     IR_TOP_RUN=$(BUILD)/signoff/kb_top_ss_power IR_OUT=$(BUILD)/ir_ss IR_ROUTER_OUT=
+IR_OUT ?= $(BUILD)/ir
+IR_ROUTER_OUT ?= $(BUILD)/ir_router
+
 .PHONY: ir-report ir-check
 ir-report:
-	python3 scripts/ir_report.py --tile $(IR_TILE_RUN) --top $(IR_TOP_RUN) --out $(BUILD)/ir
-	python3 scripts/ir_report.py --tile $(IR_TILE_RUN) --top $(IR_TOP_RUN) --top-solved $(IR_CHECK) --out $(BUILD)/ir_router
+	python3 scripts/ir_report.py --tile $(IR_TILE_RUN) --top $(IR_TOP_RUN) --out $(IR_OUT)
+	$(if $(IR_ROUTER_OUT),python3 scripts/ir_report.py --tile $(IR_TILE_RUN) --top $(IR_TOP_RUN) --top-solved $(IR_CHECK) --out $(IR_ROUTER_OUT))
+
+# Bump map of the top for the documents: picture and V/G table. It reads the
+# built files without making them, so that a picture never starts a layout run.
+BUMP_MAP_BUMPS ?= $(BUILD)/kb_top/bumps.csv
+BUMP_MAP_DEF ?= $(BUILD)/kb_top/final.def
+BUMP_MAP_LEF ?= $(BUILD)/kb_tile/abstract/kb_tile.lef
+BUMP_MAP_TABLE ?= $(BUILD)/bump_map/kb_top_bumps.rst
+
+.PHONY: bump-map
+bump-map:
+	python3 scripts/bump_map.py --bumps $(BUMP_MAP_BUMPS) --sources signoff/kb_top.bumps.toml --def $(BUMP_MAP_DEF) \
+	  --lef $(BUMP_MAP_LEF) --png doc/images/kb_top_bumps.png --table $(BUMP_MAP_TABLE)
 
 # Stand-in for the sign-off's drop check of the top while it is pending: the
 # same powers, feed points and layer resistances, solved by the layout tool,
@@ -442,6 +461,7 @@ help: help-flat
 help-flat:
 	@echo "make flat-timing     time the top flat with every tile copy, each mode at SS and FF (build/flat)"
 	@echo "make ir-report       IR drop of each rail at each tile instance, top and tile added, at 1.25 x power (build/ir, build/ir_router)"
+	@echo "make bump-map        picture of the top's bumps over the die and tiles (doc/images/kb_top_bumps.png) and its V/G table"
 	@echo "make ir-check        the top's IR drop by the layout tool's solver, the stand-in for the pending sign-off item (build/ir_check)"
 
 # The README's layout picture, a reduced copy of the routed top's picture

@@ -46,6 +46,15 @@ def power_words(report, path):
     raise Missing(f"{path}: no readable total in the power check")
 
 
+def tile_power_at_top(report):
+    """The power that the top's run charged to each tile, where it says so."""
+    for note in report["checks"]["power"].get("notes", []):
+        match = re.search(r"each kb_tile counts with the ([0-9.eE+-]+) mW", note)
+        if match:
+            return float(match[1])
+    return None
+
+
 def signoff_drop_mv(report, rail, path):
     for item in report["checks"]["ir"]["items"]:
         if item["name"] == f"drop/{rail}":
@@ -200,8 +209,14 @@ def main():
         top_power = power_words(top_report, arguments.top / "report.json")
         lines.append(f"tile part at the tile's own run: {tile_power[0]:.4g} mW, run {tile_power[1]}, "
                      f"mode {tile_power[2]}, corner {tile_power[3]} ({arguments.tile})")
-        lines.append(f"top part at the top's run: {top_power[0]:.4g} mW, each tile at its own run's power, "
+        charged = tile_power_at_top(top_report)
+        each_tile = f"each tile at {charged:.4g} mW" if charged is not None else "each tile at its own run's power"
+        lines.append(f"top part at the top's run: {top_power[0]:.4g} mW, {each_tile}, "
                      f"run {top_power[1]}, mode {top_power[2]}, corner {top_power[3]} ({arguments.top})")
+        # A top run that read another corner's tile run mixes corners
+        if charged is not None and abs(charged - tile_power[0]) > 0.01 * tile_power[0]:
+            lines.append(f"note: the top's run charged each tile with {charged:.4g} mW, "
+                         f"not the {tile_power[0]:.4g} mW of the tile's run given here")
         if arguments.top_solved:
             lines.append(f"top part solved by the layout tool's solver ({arguments.top_solved}), "
                          f"in place of the sign-off's drop check")
@@ -255,7 +270,8 @@ def main():
         arguments.out.mkdir(parents=True, exist_ok=True)
         (arguments.out / "report.txt").write_text(text + "\n")
         summary = {"verdict": verdict, "limit_mv": limit_mv, "scale": SCALE, "supply_v": supply_v,
-                   "tile_power_mw": tile_power[0], "top_power_mw": top_power[0], "rows": rows}
+                   "tile_power_mw": tile_power[0], "top_power_mw": top_power[0], "tile_power_at_top_mw": charged,
+                   "corners": {"tile": tile_power[3], "top": top_power[3]}, "rows": rows}
         (arguments.out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     return 1 if failures else 0
 
