@@ -470,27 +470,44 @@ doc-pictures: $(BUILD)/kb_top/reports/routed.png
 	convert $< -resize 480x doc/images/kb_top_routed.png
 
 # Sign-off of both levels from the built layouts, then the project's own
-# checks of what the sign-off command does not measure
+# checks of what the sign-off command does not measure. The tile's run goes
+# beside the top's flow and the project's checks of the built layouts, since
+# the top's layout needs only the tile's views. The top's run reads the
+# tile's run, so it starts after it, and the drop checks read both runs.
+# The whole took about seven hours in sequence (runs r15 and r20).
 SIGNOFF_CORES ?= 8
 
 # The top's faults check exports the layout once for each fault, one for each
 # core given, at about 5.3 GB apiece; at 8 cores a 48 GB machine ran out of
 # memory there (run r19), at 4 it peaked at 41.9 GB (run r20).
 SIGNOFF_TOP_CORES ?= 4
-.PHONY: signoff signoff-tile signoff-top
+SIGNOFF_FLAGS ?=
+SIGNOFF_MEMORY := $(BUILD)/signoff/make_signoff.txt
+.PHONY: signoff signoff-tile signoff-top signoff-layout-checks signoff-steps
 signoff-tile: $(BUILD)/kb_tile/final.gds
-	signoff run signoff/kb_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/kb_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: $(BUILD)/kb_top/final.gds signoff-tile
-	signoff run signoff/kb_top.toml -j $(SIGNOFF_TOP_CORES)
+# Reads the tile's whole run in build/signoff/kb_tile
+signoff-top: $(BUILD)/kb_top/final.gds
+	signoff run signoff/kb_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
-signoff: signoff-top
-	$(MAKE) flat-timing ir-check ir-report fourstate tile-scan-shift top-scan-shift tile-check-floorplan top-check-floorplan
+signoff-layout-checks: $(BUILD)/kb_top/final.gds $(BUILD)/kb_top/reports/routed.png
+	$(MAKE) flat-timing fourstate tile-scan-shift top-scan-shift tile-check-floorplan top-check-floorplan workload-netlist
 	python3 scripts/check_slack.py kb_tile kb_top
+
+signoff-steps:
+	$(MAKE) $(BUILD)/kb_tile/final.gds $(BUILD)/kb_tile/abstract/kb_tile.lef $(BUILD)/kb_tile/reports/routed.png
+	$(MAKE) -j 2 signoff-tile signoff-layout-checks
+	$(MAKE) signoff-top
+	$(MAKE) ir-check ir-report
+
+signoff:
+	scripts/watch_memory.sh $(SIGNOFF_MEMORY) $(MAKE) signoff-steps
 
 help: help-signoff
 help-signoff:
-	@echo "make signoff         both levels to GDS, the sign-off command at each, and the project's own checks"
+	@echo "make signoff         both levels to GDS, the sign-off command at each, and the project's own checks;"
+	@echo "                     wall time and peak memory in build/signoff/make_signoff.txt (SIGNOFF_FLAGS=--record)"
 	@echo "make doc-pictures    the README's layout picture from the routed top"
 
 # Hand-off views of both levels, gathered in one folder
