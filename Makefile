@@ -510,22 +510,103 @@ help-signoff:
 	@echo "                     wall time and peak memory in build/signoff/make_signoff.txt (SIGNOFF_FLAGS=--record)"
 	@echo "make doc-pictures    the README's layout picture from the routed top"
 
-# Hand-off views of both levels, gathered in one folder
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(BUILD)/kb_tile/final.gds $(BUILD)/kb_top/final.gds $(BUILD)/kb_tile/abstract/kb_tile.lef \
-  $(BUILD)/kb_top/abstract/kb_top.lef
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/kb_tile $(HANDOFF)/kb_top $(HANDOFF)/pins
-	cp $(BUILD)/kb_tile/final.gds $(BUILD)/kb_tile/final.v $(BUILD)/kb_tile/final.spef $(BUILD)/kb_tile/final.def $(HANDOFF)/kb_tile/
-	cp $(BUILD)/kb_tile/abstract/kb_tile.lef $(BUILD)/kb_tile/abstract/kb_tile_*.lib $(HANDOFF)/kb_tile/
-	cp constraints/kb_tile.func.sdc constraints/kb_tile.shift.sdc $(HANDOFF)/kb_tile/
-	cp $(BUILD)/kb_top/final.gds $(BUILD)/kb_top/final.v $(BUILD)/kb_top/final.spef $(BUILD)/kb_top/final.def $(HANDOFF)/kb_top/
-	cp $(BUILD)/kb_top/abstract/kb_top.lef $(BUILD)/kb_top/abstract/kb_top_*.lib $(HANDOFF)/kb_top/
-	cp constraints/kb_top.func.sdc constraints/kb_top.shift.sdc signoff/kb_top.bumps.toml $(BUILD)/kb_top/bumps.csv $(HANDOFF)/kb_top/
-	cp flow/pins/parser_side.pins flow/pins/tcam_side.pins $(HANDOFF)/pins/
+# Hand-off views of both levels, gathered in one folder with a manifest. The
+# layouts come from each level's build folder and the parasitics from its
+# whole sign-off run; either can be a copy, which make then does not rebuild.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_CHECKS ?= $(HANDOFF)_checks
+HANDOFF_TILE_DIR ?= $(BUILD)/kb_tile
+HANDOFF_TOP_DIR ?= $(BUILD)/kb_top
+HANDOFF_TILE_RUN ?= $(BUILD)/signoff/kb_tile
+HANDOFF_TOP_RUN ?= $(BUILD)/signoff/kb_top
+HANDOFF_MODES := func shift
+HANDOFF_SCRIPTS := scripts/handoff_sdc.tcl scripts/grid_table.tcl scripts/handoff_manifest.py
+
+# Sign-off corners and the names of their views
+HANDOFF_CORNERS := SS=slow TT=typical FF=fast
+
+# Both sides of a NAME=VALUE word
+handoff_before = $(firstword $(subst =, ,$(1)))
+handoff_after = $(lastword $(subst =, ,$(1)))
+
+# $(call handoff_views,LEVEL,FOLDER,RUN) lists a level's copies, each as
+# FILE=SOURCE with FILE in the hand-off
+handoff_views = $(1)/$(1).odb=$(2)/final.odb $(1)/$(1).def=$(2)/final.def $(1)/$(1).gds=$(2)/final.gds \
+  $(1)/$(1).v=$(2)/final.v $(1)/$(1).lef=$(2)/abstract/$(1).lef \
+  $(foreach pair,$(HANDOFF_CORNERS),$(1)/$(1)_$(call handoff_after,$(pair)).lib=$(2)/abstract/$(1)_$(call handoff_after,$(pair)).lib \
+    $(1)/$(1)_$(call handoff_after,$(pair)).spef=$(3)/parasitics/$(call handoff_before,$(pair)).spef)
+
+HANDOFF_COPIES := $(call handoff_views,kb_tile,$(HANDOFF_TILE_DIR),$(HANDOFF_TILE_RUN)) \
+  $(call handoff_views,kb_top,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP_RUN)) \
+  kb_top/bumps.csv=$(HANDOFF_TOP_DIR)/bumps.csv kb_top/kb_top.bumps.toml=signoff/kb_top.bumps.toml \
+  pins/parser_side.pins=flow/pins/parser_side.pins pins/tcam_side.pins=flow/pins/tcam_side.pins
+
+# $(call handoff_session,LOG,COMMAND) runs one layout session into its log
+handoff_session = $(2) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
+
+# $(call handoff_level,LEVEL,FOLDER) writes each mode's constraints, in one
+# session for each corner as at sign-off, and the grid table of one level
+# from its final database
+handoff_level = for mode in $(HANDOFF_MODES); do \
+    for pair in $(HANDOFF_CORNERS); do \
+      corner=$${pair%=*}; role=$${pair/*=}; name=$(1).$$mode.$$role; \
+      echo "$(1): $$mode constraints at $$corner"; \
+      $(call handoff_session,$(HANDOFF_CHECKS)/$$name.write.log,SDC_STEP=write SDC_CORNER=$$corner SDC_ROLE=$$role \
+        SDC_DB=$(2)/final.odb SDC_IN=constraints/$(1).$$mode.sdc SDC_VIEWS=$(HANDOFF) SDC_OUT=$(HANDOFF)/$(1)/$$name.sdc \
+        SDC_FIGURES=$(HANDOFF_CHECKS)/$$name.written.tsv $(PNR_RUN) scripts/handoff_sdc.tcl); \
+    done; \
+  done; \
+  echo "$(1): grid table"; \
+  $(call handoff_session,$(HANDOFF_CHECKS)/$(1).grid.log,GRID_DB=$(2)/final.odb \
+    GRID_TABLE=$(HANDOFF)/$(1)/$(1).grid.txt $(PNR_RUN) scripts/grid_table.tcl)
+
+# Each hand-off SDC read in a session with only the hand-off's files and the
+# kit's Liberty of its corner must give the same constraint checks and slacks
+# as the project's SDC gave when it was written at that corner
+handoff_check = for level in kb_tile kb_top; do \
+    for mode in $(HANDOFF_MODES); do \
+      for pair in $(HANDOFF_CORNERS); do \
+        corner=$${pair%=*}; role=$${pair/*=}; name=$$level.$$mode.$$role; \
+        log=$(HANDOFF_CHECKS)/$$name.read.log; \
+        $(call handoff_session,$$log,SDC_STEP=check SDC_CORNER=$$corner SDC_ROLE=$$role \
+          SDC_DB=$(HANDOFF)/$$level/$$level.odb SDC_IN=$(HANDOFF)/$$level/$$name.sdc SDC_VIEWS=$(HANDOFF) \
+          SDC_FIGURES=$(HANDOFF_CHECKS)/$$name.read.tsv SDC_REFERENCE=$(HANDOFF_CHECKS)/$$name.written.tsv \
+          $(PNR_RUN) scripts/handoff_sdc.tcl); \
+        tail -n 3 $$log; \
+      done; \
+    done; \
+  done
+
+# $(call handoff_written,LEVEL,FOLDER,RUN) names the files that a level's
+# sessions wrote, for the manifest
+handoff_written = $(foreach mode,$(HANDOFF_MODES),$(foreach pair,$(HANDOFF_CORNERS), \
+    --written $(1)/$(1).$(mode).$(call handoff_after,$(pair)).sdc scripts/handoff_sdc.tcl $(2)/final.odb \
+      constraints/$(1).$(mode).sdc $(3)/parasitics/$(call handoff_before,$(pair)).spef)) \
+  --written $(1)/$(1).grid.txt scripts/grid_table.tcl $(2)/final.odb
+
+.PHONY: handoff handoff-check
+handoff: $(foreach pair,$(HANDOFF_COPIES),$(call handoff_after,$(pair))) $(HANDOFF_SCRIPTS)
+	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF)/kb_tile $(HANDOFF)/kb_top $(HANDOFF)/pins $(HANDOFF_CHECKS)
+	$(foreach pair,$(HANDOFF_COPIES),cp $(call handoff_after,$(pair)) $(HANDOFF)/$(call handoff_before,$(pair));)
+	@$(call handoff_level,kb_tile,$(HANDOFF_TILE_DIR))
+	@$(call handoff_level,kb_top,$(HANDOFF_TOP_DIR))
+	@$(handoff_check)
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) \
+	  --run $(HANDOFF_TILE_DIR) --run $(HANDOFF_TOP_DIR) --run $(HANDOFF_TILE_RUN) --run $(HANDOFF_TOP_RUN) \
+	  $(foreach pair,$(HANDOFF_COPIES),--copied $(call handoff_before,$(pair)) $(call handoff_after,$(pair))) \
+	  $(call handoff_written,kb_tile,$(HANDOFF_TILE_DIR),$(HANDOFF_TILE_RUN)) \
+	  $(call handoff_written,kb_top,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP_RUN)) \
+	  --signed $(HANDOFF_TILE_RUN) kb_tile/kb_tile.def kb_tile/kb_tile.gds \
+	  --signed $(HANDOFF_TOP_RUN) kb_top/kb_top.def kb_top/kb_top.gds kb_tile/kb_tile.gds kb_tile/kb_tile.lef \
+	    $(foreach pair,$(HANDOFF_CORNERS),kb_tile/kb_tile_$(call handoff_after,$(pair)).lib)
 	ls -l $(HANDOFF)/*
+
+handoff-check:
+	@$(handoff_check)
 
 help: help-handoff
 help-handoff:
-	@echo "make handoff         GDS, LEF, Liberty, netlist, SPEF, DEF, SDC, bumps and pin orders in build/handoff"
+	@echo "make handoff         each level's database, GDS, LEF, Liberty, netlist, SPEF, resolved SDC and grid table,"
+	@echo "                     the top's bumps and the pin orders, with a manifest (build/handoff/MANIFEST.txt)"
+	@echo "make handoff-check   read each hand-off SDC, one corner a session, with only the hand-off's files"
