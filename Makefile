@@ -539,6 +539,8 @@ handoff_views = $(1)/$(1).odb=$(2)/final.odb $(1)/$(1).def=$(2)/final.def $(1)/$
 HANDOFF_COPIES := $(call handoff_views,kb_tile,$(HANDOFF_TILE_DIR),$(HANDOFF_TILE_RUN)) \
   $(call handoff_views,kb_top,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP_RUN)) \
   kb_top/bumps.csv=$(HANDOFF_TOP_DIR)/bumps.csv kb_top/kb_top.bumps.toml=signoff/kb_top.bumps.toml \
+  kb_tile/kb_tile.scan_chains.txt=$(HANDOFF_TILE_DIR)/scan_chains.txt \
+  kb_top/kb_top.scan_chains.txt=$(HANDOFF_TOP_DIR)/scan_chains.txt \
   pins/parser_side.pins=flow/pins/parser_side.pins pins/tcam_side.pins=flow/pins/tcam_side.pins
 
 # $(call handoff_session,LOG,COMMAND) runs one layout session into its log
