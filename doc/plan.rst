@@ -391,7 +391,12 @@ share hardly depends on the corner: switching current is the switched
 capacitance times the supply and the frequency, so its drop scales with the
 supply, and leakage was 0.06 mW of the tile's 32.3 mW at the typical
 corner (run r11), under 2 % of the total even at ten times that at the slow
-corner. The typical corner gives the larger power figure of the two.
+corner. The typical corner gives the larger power figure of the two. A run
+of the tile with power and drop at SS (0.63 V, 100 C) bears this out: 28.18
+mW against 34.28 mW, leakage 0.48 mW (7.4 times the typical figure, 1.7 %
+of the total), and a drop of 0.461 % on VDD and 0.515 % on VSS against
+0.458 % and 0.512 % (``signoff/kb_tile_slow_power.toml``, run r22). The
+top's run at SS has not been completed.
 
 .. list-table:: Power grid
    :header-rows: 1

@@ -214,3 +214,27 @@ empty until a level is routed.
      - 0
      - 8,894
      - `r20 <r20_top_signoff.rst>`_
+   * - r21
+     - kb_top
+     - setup repair aims 10 ps past zero (builds of the M5 grid shaped to
+       the crossing boxes and of a gap before them tried and dropped);
+       whole run at ``-j 6``: ``SIGNOFF PASS kb_top``
+     - 11.5
+     - 0
+     - 15.2 (FF)
+     - 5 tracks
+     - 0
+     - 8,906
+     - `r21 <r21_top_closure.rst>`_
+   * - r22
+     - kb_tile
+     - overflow builds (placement density, congestion-driven placement,
+       reserve, cuts of the rail vias), layout kept; whole run with the
+       bench of the tile alone: ``SIGNOFF PASS kb_tile``
+     - 21.9
+     - 0
+     - 8.2 (FF)
+     - 372 tracks
+     - 0
+     - 7,236
+     - `r22 <r22_tile_overflow.rst>`_

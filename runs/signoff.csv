@@ -19,16 +19,16 @@ kb_top,bench_key_rate_pct,100
 kb_top,bench_latency_cycles,8
 kb_top,bench_window_end_ns,14478
 kb_top,bench_window_start_ns,13673
-kb_top,cell_area_um2,8401.93
+kb_top,cell_area_um2,8414.76
 kb_top,core_area_um2,240969
 kb_top,die_area_um2,243124
 kb_top,excepted_endpoints,826
 kb_top,exceptions,16
-kb_top,hold_slack_ns,0.015037
+kb_top,hold_slack_ns,0.01518
 kb_top,max_delays_ns,0.671
 kb_top,period_ns,0.671
-kb_top,power_mw,380.151
-kb_top,setup_slack_ns,0.001888
+kb_top,power_mw,381.305
+kb_top,setup_slack_ns,0.011531
 kb_top,synth_cells,22299
 kb_top,timed_endpoints,63478
-kb_top,wire_length_um,2.14482e+06
+kb_top,wire_length_um,2.1493e+06
