@@ -398,13 +398,13 @@ Each level's own drop at 1 x power, as its sign-off run judged it:
      - 1.8 %
      - r21
    * - top, the layout tool's solver (``make ir-check``)
-     - 8.27 mV
-     - 8.52 mV (1.22 %) at ``crossing_drive4769``
+     - 8.39 mV (1.20 %) at ``crossing_drive4127``
+     - 8.54 mV (1.22 %) at ``crossing_drive2705``
      - 1.8 %
-     - r19's powers, equal to r20's
+     - r21's powers
 
 With the top's part from the layout tool's solver, the worst sum at 1.25
-times the power is 1.598 % (VSS, ``u_tile4``).
+times the power is 1.61 % (VSS, ``u_tile4``; r21 and r22).
 
 Over the tiles
 --------------
@@ -562,9 +562,9 @@ they were run one by one:
      - r21 with r15
    * - the top's IR drop by the layout tool's solver
      - ``make ir-check``
-     - worst 1.22 %, limit 1.8 %, on r19's powers and layout; not yet run
-       on r21's
-     - r19
+     - worst 1.22 % (8.54 mV on VSS at ``crossing_drive2705``), tiles 4.6
+       to 5.4 mV, limit 1.8 %
+     - r21
    * - the peak workload on the final netlists
      - ``make workload-netlist``
      - 100 % of one key a lane a cycle, 8 cycles of latency

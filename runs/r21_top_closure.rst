@@ -263,4 +263,6 @@ GDS) and was stopped; the copy was made again and the run started anew::
      - 8,414.8 um2
 
 ``make ir-report`` on r21 and the tile's r22: worst sum at 1.25 times the
-power 2.739 % (VSS, ``u_tile4``), 0 of 18 rows over 3 %.
+power 2.739 % (VSS, ``u_tile4``), 0 of 18 rows over 3 %. ``make ir-check``
+(the layout tool's solver, r21's powers): IR CHECK PASS, worst 8.54 mV
+(1.22 %) on VSS at ``crossing_drive2705``, tiles 4.6 to 5.4 mV.
