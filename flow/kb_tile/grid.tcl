@@ -43,7 +43,15 @@ foreach band [concat $bands [list [list $core_top $core_top]]] {
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Each M2 rail meets each M5 strap through a stack of V2 to V4. At full
+# width the stack's M3 landing covers eight or nine M3 tracks, and the stacks
+# stand every 0.27 um up each strap, so they close every M3 track under the
+# straps. A level may narrow them to m2_m5_columns cuts (runs/r25).
+set m2_m5_options {}
+if {[info exists m2_m5_columns]} {
+    lappend m2_m5_options -max_columns $m2_m5_columns
+}
+add_pdn_connect -grid core -layers {M2 M5} {*}$m2_m5_options
 add_pdn_connect -grid core -layers {M5 M6}
 
 pdngen

@@ -11,8 +11,15 @@ set_wire_values
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# A level may ask the placer to swell cells where routes are congested,
+# aiming at a share of the routing capacity (place_routability)
+set routability {}
+if {[info exists place_routability]} {
+    set routability [list -routability_driven -routability_target_rc_metric $place_routability]
+}
+
 # First placement, which gives the chains their order
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$routability -density $place_density
 stitch_scan_chains $scan_domains $scan_chain_limit $build/scan_chains.txt
 
 # Port buffers. The scan enable is held by case analysis, which buffer_ports
@@ -52,7 +59,7 @@ if {[info exists output_drivers]} {
     }
 }
 
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven {*}$routability -incremental -density $place_density
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
