@@ -377,6 +377,53 @@ tile and the top's own worst cell of each rail.
 
 The other tile instances read 2.17 to 2.65 % (``build/ir/report.txt``).
 
+At the slow corner (SS, 0.63 V, 100 C) each level was run again with power
+and drop taken there (``signoff/kb_tile_slow_power.toml`` and
+``signoff/kb_top_slow_power.toml``, run r24 on the same layouts). Power
+falls to 312.5 mW (each tile 28.18 mW), but the supply falls too, so the
+shares rise a little, and the slow corner is the one that counts:
+
+.. list-table:: Static IR drop at 1.25 x peak power at SS (``make ir-report``, run r24, both levels)
+   :header-rows: 1
+
+   * - rail
+     - where
+     - top (mV)
+     - tile (mV)
+     - sum at 1.25 x (mV)
+     - share of 0.63 V
+     - limit
+   * - VDD
+     - ``u_tile2``
+     - 10.751
+     - 2.902
+     - 17.066
+     - 2.709 %
+     - 3 %
+   * - VSS
+     - ``u_tile4``
+     - 10.739
+     - 3.244
+     - 17.479
+     - 2.774 %
+     - 3 %
+   * - VDD
+     - top's cells (``clkbuf_leaf_17_clock_tap36332``)
+     - 6.905
+     -
+     - 8.631
+     - 1.370 %
+     - 3 %
+   * - VSS
+     - top's cells (``crossing_drive2651``)
+     - 7.391
+     -
+     - 9.239
+     - 1.466 %
+     - 3 %
+
+The other tile instances read 2.19 to 2.72 % at SS (``build/ir_ss/report.txt``).
+
 Each level's own drop at 1 x power, as its sign-off run judged it:
 
 .. list-table::
@@ -397,6 +444,16 @@ Each level's own drop at 1 x power, as its sign-off run judged it:
      - 1.68 % (11.76 mV at ``u_tile4``)
      - 1.8 %
      - r21
+   * - tile, at SS
+     - 0.461 % (2.90 mV)
+     - 0.515 % (3.24 mV)
+     - 0.6 %
+     - r24
+   * - top, at SS
+     - 1.707 % (10.75 mV at ``u_tile2``)
+     - 1.705 % (10.74 mV at ``u_tile4``)
+     - 1.8 %
+     - r24
    * - top, the layout tool's solver (``make ir-check``)
      - 8.39 mV (1.20 %) at ``crossing_drive4127``
      - 8.54 mV (1.22 %) at ``crossing_drive2705``

@@ -238,3 +238,15 @@ empty until a level is routed.
      - 0
      - 7,236
      - `r22 <r22_tile_overflow.rst>`_
+   * - r24
+     - both
+     - power and IR drop at SS on the layouts of r21 and r22: tile whole
+       run and the top's power and drop; worst sum at 1.25 x 2.774 % (VSS,
+       ``u_tile4``), against 2.739 % at TT
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r24 <r24_slow_corner_ir.rst>`_
