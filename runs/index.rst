@@ -250,3 +250,15 @@ empty until a level is routed.
      -
      -
      - `r24 <r24_slow_corner_ir.rst>`_
+   * - r25
+     - kb_tile
+     - options for congestion-driven placement and narrow rail vias (unset
+       in the release, same DEFs); the variant with one cut a via ends with
+       no overflow, but its whole run fails drop (VSS 0.765 %, limit 0.6 %)
+     - 18.6
+     - 0
+     - 5.6 (FF)
+     - 0 tracks
+     - 0
+     - 7,253
+     - `r25 <r25_tile_grid_variant.rst>`_
