@@ -10,8 +10,10 @@ and its LEF blocks every layer from M1 to M9 over the whole die, so the chip
 routes nothing across it. Its supply comes only from bumps, which land on the
 M9 straps that form its VDD and VSS pins.
 
-The top was signed off by the whole run r21 and the tile by the whole run
-r22 (``SIGNOFF PASS kb_tile``; ``runs/index.rst`` gives both). The pin
+This is release 1.0. Its run r23 (``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout) says ``SIGNOFF PASS`` at both levels under the
+release bars, on the same layouts that the whole runs r21 (top) and r22
+(tile) signed off; ``runs/index.rst`` gives them all. The pin
 positions below are read from the routed top that r20 signed off (the PINS
 section of its DEF) and from the LEF that ``make top-abstract`` writes from
 it; r21's layout has the same floorplan, pins and grid. What the ports
@@ -566,8 +568,8 @@ run. The tile's views are made in the same way as the top's, by the
        corner with only that corner's Liberty and SPEF loaded
      - ``make handoff-check`` reads each in a session with only the
        hand-off's files and compares its constraint checks and slacks with
-       those of the project's SDC. On the layouts of r15 and r20 the written
-       values equal the sign-off's own, and read by OpenROAD they give the
+       those of the project's SDC. On the layouts of r15 and r20, and on the
+       release's (r23), the written values equal the sign-off's own, and read by OpenROAD they give the
        sign-off's port slacks within 0.2 ps. The layout tool's timer reads
        output ports 14 to 81 ps tighter on the same values, since it takes
        the budget's reference register at its early arrival for setup.
@@ -598,7 +600,8 @@ of the same tile layout.
 
 ``make signoff`` runs the sign-off command at both levels and then the
 project's own checks of what the command does not measure. On r21's layout
-they were run one by one:
+they were run one by one, and the release run r23 ran them all again in
+``make signoff`` with the same results:
 
 .. list-table::
    :header-rows: 1
@@ -653,16 +656,13 @@ Open items
   ends 5 tracks over the derated capacity at one crossing-buffer box, and
   the tile's 372, both in the flow's reserve, while detailed routing closes
   both with no violation (runs r21 and r22). A tile grid with one cut in
-  each rail via brings the tile to 1 track, but has no drop run yet.
+  each rail via removes the tile's overflow but fails the tile's drop limit
+  (VSS 0.765 %, limit 0.6 %, run r25), so the release keeps its grid.
 - Skew across a tile boundary reaches 21.7 ps at SS, where every boundary
   keeps at least 42.8 ps of setup and 127.1 ps of hold; at FF it stays
-  within 11.9 ps (r21). The specification sets the aim per corner.
+  within 11.9 ps (r21, and the release run r23). The specification sets
+  the aim per corner.
 - The sign-off's drop check draws each tile's current from the middle of
   each of its supply pins, and the top's M7 pair over each tile's centre
   line serves that model.
-- The top's drop at the slow corner is not measured; the tile's is (0.461 %
-  and 0.515 % of 0.63 V, against 0.458 % and 0.512 % of 0.70 V at the
-  typical corner).
-- The hand-off's views have been gathered and checked on the layouts of r15
-  and r20; no hand-off of r21's layout is recorded yet. The top's LEF and
-  Liberty are checked by nothing.
+- The top's LEF and Liberty are checked by nothing.

@@ -238,6 +238,18 @@ empty until a level is routed.
      - 0
      - 7,236
      - `r22 <r22_tile_overflow.rst>`_
+   * - r23
+     - both
+     - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+       clone of 4d7d9ea, 5 h 32 min: ``SIGNOFF PASS kb_tile`` and
+       ``SIGNOFF PASS kb_top``, own checks pass; ``make handoff`` after it
+     - 11.5
+     - 0
+     - 15.2 (FF)
+     - 5 tracks
+     - 0
+     - 8,906
+     - `r23 <r23_release.rst>`_
    * - r24
      - both
      - power and IR drop at SS on the layouts of r21 and r22: tile whole
