@@ -10,6 +10,11 @@ clock. This document gives what is seen at the ports of ``kb_top`` and of one
 ``kb_tile``, fully enough to verify from. The widths assume ``LANES`` = 3, the value set at
 trial synthesis.
 
+It describes revisions 1.0 and 1.1. Revision 1.1 adds the tile's
+`ERROR_LOCATION`_ register and changes the value of the top's ``ID``. Its pins,
+timing at the pins and every other register are those of revision 1.0.
+Rows and paragraphs that hold for one revision only are marked with it.
+
 Clocks and resets
 -----------------
 
@@ -330,6 +335,10 @@ Addresses are in hexadecimal. Lane ``l`` has its base at ``0x200 + 0x100*l``.
      - `RANGE_FIELD`_
      - read/write
      - 0
+   * - 0x003
+     - `ERROR_LOCATION`_ (revision 1.1; reads 0 in 1.0)
+     - read, write 1 to bit 31 to clear
+     - 0
    * - 0x004, 0x005
      - `STAGE0, STAGE1`_
      - read/write
@@ -402,6 +411,112 @@ bit stays set.
 A read is a lookup for a header that some enabled lane took, or a register
 read of a table word. A register read of a profile word checks the whole
 entry.
+
+In revision 1.1 a STATUS write that writes 1 to the bit of the table and
+lane that `ERROR_LOCATION`_ holds also clears ERROR_LOCATION.
+
+ERROR_LOCATION
+^^^^^^^^^^^^^^
+
+Revision 1.1. The register holds where the first parity error since it was
+last cleared was found, so that software can rewrite the one bad word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 31
+     - ``valid``
+     - The other fields hold an error.
+   * - 29:28
+     - ``table``
+     - 0 class map, 1 profile, 2 range, 3 port class.
+   * - 25:24
+     - ``lane``
+     - The lane of a class map or profile error, 0 for range and port class.
+   * - 23
+     - ``source``
+     - 0 a lookup, 1 a register read.
+   * - 5:0
+     - ``word``
+     - The word that failed its parity check (see below).
+
+Other bits read zero. While ``valid`` is clear every field reads zero.
+
+An error event is any parity error that sets one of STATUS bits 0 to 9, or
+would set it if it were not already set. While ``valid`` is clear, the
+first error event is captured: the fields are loaded and ``valid`` is set.
+While ``valid`` is set, later events set STATUS as before and leave
+ERROR_LOCATION unchanged. The register is loaded one core cycle after
+STATUS: an event that sets its STATUS bit at rising edge ``n`` loads
+ERROR_LOCATION at edge ``n + 1``.
+
+.. list-table:: The word of each event
+   :header-rows: 1
+
+   * - event
+     - ``word``
+   * - lookup, class map of lane ``l``
+     - the header's class (``hdr_class``)
+   * - lookup, profile of lane ``l``
+     - the profile entry that the header's class map word named (its bits 3:0)
+   * - lookup, range
+     - the lowest range word ``r`` with bad parity
+   * - lookup, port class
+     - the header's ingress port (``hdr_port``)
+   * - register read of a class map word ``c``, a range word ``r`` or a port class word ``p``
+     - ``c``, ``r`` or ``p``
+   * - register read of PROFILE entry ``e``, any word ``w``
+     - ``e``
+
+The word of a register read is taken from the address of the request, which
+the tile keeps with the read, so ``cfg_addr`` may change after the request
+cycle. The class and port are those of the header whose lookup failed, not of
+the headers behind it.
+
+Several events whose STATUS bits are set at the same edge are captured by
+this priority, and the rest are seen in STATUS only:
+
+#. lookups before the register read,
+#. among lookups, class map errors of lanes 0 to ``LANES``-1, then profile
+   errors of lanes 0 to ``LANES``-1, then range, then port class.
+
+The events of one edge can belong to different headers, because a class map,
+range or port class error is found one cycle before a profile error of the
+same header.
+
+``valid`` and every field are cleared by
+
+* a write to ERROR_LOCATION with bit 31 set (its other bits are ignored, and
+  a write with bit 31 clear changes nothing),
+* a STATUS write with 1 in the bit of the table and lane that the register
+  holds: bit ``l`` for a class map error of lane ``l``, bit ``4+l`` for a profile
+  error, bit 8 for range and bit 9 for port class, whatever the source,
+* the core reset.
+
+A clearing write acts on ERROR_LOCATION one cycle after it acts on STATUS,
+and is matched against the value that the register holds then. An event
+whose STATUS bit is set at the edge at which a clearing write acts on STATUS
+meets the clear: the register is cleared and the event captured in the same
+cycle, so it reads ``valid`` with that event's fields. An event whose STATUS
+bit was set one edge earlier is captured and then cleared.
+
+A broadcast write goes to every tile at the same tile address: a broadcast
+write to 0x003 with bit 31 set clears the register in every tile, and a
+broadcast write to STATUS clears it in each tile where it clears STATUS as
+above. Other broadcast writes leave it. A read of ERROR_LOCATION that meets
+a capture or a clear returns the value from before or after it.
+
+At bring-up, clearing STATUS after forcing a parity error also clears the
+location of that error, so the first error in traffic is captured.
+
+The latency from a header at the tile's pins to its error's location,
+counted from the edge that samples the header into the tile (S1), is 4
+edges for class map, range and port class errors and 5 for a profile error.
+A register read's error sets STATUS at the edge that raises ``cfg_ack`` and
+ERROR_LOCATION one edge later.
 
 RANGE_FIELD
 ^^^^^^^^^^^
@@ -558,13 +673,17 @@ Registers of kb_top
    * - 0x8000
      - ``ID``
      - read only
-     - 0x4B42_0100 + ``LANES``
-     - design and lane count
+     - 0x4B42_0110 + ``LANES`` in revision 1.1, 0x4B42_0100 + ``LANES`` in 1.0
+     - design, revision and lane count
    * - 0x8001
      - ``SCRATCH``
      - read/write
      - 0
      - no function, for software tests
+
+``ID`` holds 0x4B42 in bits 31:16, the major revision in bits 15:8, the minor
+revision in bits 7:4 and ``LANES`` in bits 3:0, so it reads 0x4B42_0113 in
+revision 1.1 and 0x4B42_0103 in 1.0.
 
 Requests that meet
 ------------------
