@@ -612,3 +612,107 @@ help-handoff:
 	@echo "make handoff         each level's database, GDS, LEF, Liberty, netlist, SPEF, resolved SDC and grid table,"
 	@echo "                     the top's bumps and the pin orders, with a manifest (build/handoff/MANIFEST.txt)"
 	@echo "make handoff-check   read each hand-off SDC, one corner a session, with only the hand-off's files"
+
+# Revision 1.1 (parity error location) is an ECO on the release 1.0
+# databases. The released rtl/, model/ and tb/ stay as they are, and the
+# patches in eco/ are applied to a copy of them in build/r1_1/src, which the
+# revision's design files name.
+R11 := $(BUILD)/r1_1
+R11_SRC := $(R11)/src
+R11_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(R11)/src.inputs: FORCE
+	$(call stamp,$(wildcard rtl/*.sv model/*.sv tb/*.sv) $(R11_PATCHES),r1_1)
+
+$(R11_SRC)/applied: $(R11)/src.inputs
+	rm -rf $(R11_SRC)
+	mkdir -p $(R11_SRC)
+	cp -r rtl model tb $(R11_SRC)/
+	for patch in $(R11_PATCHES); do patch -p1 -s -d $(R11_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: r1_1-sources
+r1_1-sources: $(R11_SRC)/applied
+
+help: help-r1_1
+help-r1_1:
+	@echo "make r1_1-sources    revision 1.1 sources: release 1.0's rtl, model and tb with eco/*.patch (build/r1_1/src)"
+
+# Synthesis of the patched RTL, with the release's script and settings. Its
+# netlist is what the ECO copies the changed logic from, and what the
+# revision's equivalence checks take as the synthesized design.
+r1_1_rtl = $(addprefix $(R11_SRC)/,$($(1)_RTL))
+
+define r1_1_synth_rules
+$(R11)/$(1)/synth.inputs: $(R11_SRC)/applied FORCE
+	$$(call stamp,$$(call r1_1_rtl,$(1)) $$($(1)_SDC) $$(SYNTH_SCRIPT),$$(SYNTH) $$(LANES) $$(LIBS_SS) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT))
+
+$(R11)/$(1)/synth.v: $(R11)/$(1)/synth.inputs
+	$$(call timed,r1_1/$(1),synth,SYNTH_TOP=$(1) SYNTH_OUT=$(R11)/$(1)/synth SYNTH_RTL="$$(call r1_1_rtl,$(1))" \
+	  SYNTH_SDC=$$($(1)_SDC) SYNTH_PARAMETERS="$$($(1)_SYNTH_PARAMETERS)" SYNTH_BLACKBOXES="$$($(1)_MACROS)" \
+	  SYNTH_LIBS="$$(LIBS_SS)" SYNTH_LEFS="$$(TECH_LEF) $$(CELL_LEFS)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" $$(SYNTH_RUN))
+	cp $(R11)/$(1)/synth/synth.v $$@
+endef
+
+$(eval $(call r1_1_synth_rules,kb_tile))
+$(eval $(call r1_1_synth_rules,kb_top))
+
+.PHONY: r1_1-synth
+r1_1-synth: $(R11)/kb_tile/synth.v $(R11)/kb_top/synth.v
+
+# The ECO of each level starts from the level's released routed database.
+# The patch is worked out from both revisions' synthesis and the released
+# routed netlist, and the layout step applies it. Registers whose next state
+# the RTL patch changes without reading an added register are named here.
+kb_tile_ECO_CHANGED :=
+kb_top_ECO_CHANGED := u_core_regs.read_data[4]*
+kb_tile_R11_BLOCK_VIEWS :=
+kb_top_R11_BLOCK_VIEWS := $(addprefix $(R11)/kb_tile/abstract/kb_tile,.lef _slow.lib _fast.lib _typical.lib)
+kb_top_R11_BLOCK_GDS := $(R11)/kb_tile/final.gds
+ECO_STAGE_FILES = scripts/eco_patch.py flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/common.tcl flow/lib/report.tcl \
+  flow/lib/clock_report.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+  $(PNR_HOOKS)/eco_repair.tcl $(PNR_HOOKS)/eco_routed_repair.tcl
+
+define r1_1_eco_rules
+$(R11)/$(1)/eco.inputs: $(R11)/$(1)/synth.v $(BUILD)/$(1)/final.odb $$($(1)_R11_BLOCK_VIEWS) FORCE
+	$$(call stamp,$(R11)/$(1)/synth.v $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/scan_chains.txt \
+	  $$($(1)_R11_BLOCK_VIEWS) $$($(1)_SDC) $$(call ECO_STAGE_FILES,$(1)),$$(PNR) $$(DONT_USE) $$($(1)_ECO_CHANGED))
+
+$(R11)/$(1)/final.odb: $(R11)/$(1)/eco.inputs
+	python3 scripts/eco_patch.py --old $(BUILD)/$(1)/synth.v --new $(R11)/$(1)/synth.v --routed $(BUILD)/$(1)/final.v \
+	  $$(addprefix --changed ,$$($(1)_ECO_CHANGED)) --out $(R11)/$(1)/eco_patch.tcl | tee $(R11)/$(1)/eco_patch.log
+	$$(call timed,r1_1/$(1),eco,BLOCK=$(1) BUILD_DIR=$(R11)/$(1) FLOW_DIR=flow/$(1) SDC_FILE=$$($(1)_SDC) \
+	  ECO_START=$(BUILD)/$(1)/final.odb ECO_PATCH=$(R11)/$(1)/eco_patch.tcl ECO_CHAINS=$(BUILD)/$(1)/scan_chains.txt \
+	  $$(PNR_RUN) flow/$(1)/eco.tcl)
+
+$(R11)/$(1)/abstract/$(1).lef: $(R11)/$(1)/final.odb flow/lib/abstract.tcl flow/$(1)/abstract.tcl
+	$$(call timed,r1_1/$(1),abstract_tt,BLOCK=$(1) BUILD_DIR=$(R11)/$(1) FLOW_DIR=flow/$(1) CORNER=TT VIEW_SDC=$$($(1)_VIEW_SDC) $$(PNR_RUN) flow/lib/abstract.tcl)
+	$$(call timed,r1_1/$(1),abstract_ff,BLOCK=$(1) BUILD_DIR=$(R11)/$(1) FLOW_DIR=flow/$(1) CORNER=FF VIEW_SDC=$$($(1)_VIEW_SDC) $$(PNR_RUN) flow/lib/abstract.tcl)
+	$$(call timed,r1_1/$(1),abstract_ss,BLOCK=$(1) BUILD_DIR=$(R11)/$(1) FLOW_DIR=flow/$(1) CORNER=SS VIEW_SDC=$$($(1)_VIEW_SDC) $$(PNR_RUN) flow/lib/abstract.tcl)
+
+$(R11)/$(1)/final.gds: $(R11)/$(1)/final.odb $$($(1)_R11_BLOCK_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(R11)/$(1)/final.lyt --reference-dir $$(realpath $(R11)/$(1)) \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $$(filter %.lef,$$($(1)_R11_BLOCK_VIEWS))
+	$$(call timed,r1_1/$(1),gds,klayout -zz -rd design_name=$(1) -rd in_def=$$(realpath $(R11)/$(1)/final.def) \
+	  -rd in_files="$(CELL_GDS) $$($(1)_R11_BLOCK_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(R11)/$(1)/final.lyt -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py)
+
+$(R11)/$(1)/reports/routed.png: $(R11)/$(1)/final.odb flow/lib/picture.tcl
+	$$(call timed,r1_1/$(1),routed_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11)/$(1)/final.def \
+	  PICTURE_LEFS="$$(filter %.lef,$$($(1)_R11_BLOCK_VIEWS))" PICTURE_PNG=$$@ openroad -exit -no_init -no_splash flow/lib/picture.tcl)
+endef
+
+$(eval $(call r1_1_eco_rules,kb_tile))
+$(eval $(call r1_1_eco_rules,kb_top))
+$(R11)/kb_tile/abstract/kb_tile_slow.lib $(R11)/kb_tile/abstract/kb_tile_fast.lib $(R11)/kb_tile/abstract/kb_tile_typical.lib: $(R11)/kb_tile/abstract/kb_tile.lef
+
+.PHONY: r1_1-tile r1_1-top r1_1
+r1_1-tile: $(R11)/kb_tile/final.gds $(R11)/kb_tile/abstract/kb_tile.lef
+r1_1-top: $(R11)/kb_top/final.gds
+r1_1: r1_1-tile r1_1-top
+
+help: help-r1_1-eco
+help-r1_1-eco:
+	@echo "make r1_1-tile       the tile's ECO from its released database, its views and GDS (build/r1_1/kb_tile)"
+	@echo "make r1_1-top        the top's ECO on the revision 1.1 tile views, with the tile's GDS merged (build/r1_1/kb_top)"
