@@ -716,3 +716,11 @@ help: help-r1_1-eco
 help-r1_1-eco:
 	@echo "make r1_1-tile       the tile's ECO from its released database, its views and GDS (build/r1_1/kb_tile)"
 	@echo "make r1_1-top        the top's ECO on the revision 1.1 tile views, with the tile's GDS merged (build/r1_1/kb_top)"
+
+# Equivalence of each level's ECO netlist with the patched RTL
+.PHONY: r1_1-tile-equiv r1_1-top-equiv
+r1_1-tile-equiv: $(R11)/kb_tile/final.odb
+	$(call equiv_run_at,kb_tile,$(R11)/equiv_kb_tile,$(call r1_1_rtl,kb_tile),$(R11)/kb_tile/final.v,$(R11)/kb_tile/synth/stages)
+
+r1_1-top-equiv: $(R11)/kb_top/final.odb
+	$(call equiv_run_at,kb_top,$(R11)/equiv_kb_top,$(call r1_1_rtl,kb_top),$(R11)/kb_top/final.v,$(R11)/kb_top/synth/stages)

@@ -5,7 +5,8 @@ The registers that the new revision adds, those whose next state reads an added
 register, and those named with --changed get the fan-in cone of the new
 netlist. A net of that cone whose structure over the same registers and ports
 is found in the released synthesis, and whose driver still stands in the
-routed database, is taken from the database instead of being copied. The
+routed database, is taken from the database instead of being copied, where the routed net
+still has that structure. The
 routed database's old cones of the changed registers are swept where nothing
 reads them any more. The result is a Tcl file of data for the layout's ECO
 step.
@@ -79,6 +80,9 @@ class Netlist:
                 digest = "register:" + name
             elif kind == "BUF":
                 digest = self.structure(pins["A"])
+            elif kind == "INV" and self.driver_family(pins["A"]) == "INV":
+                inner = self.cells[self.driver[pins["A"]][0]][1]
+                digest = self.structure(inner["A"])
             elif self.parity(net) is not None:
                 leaves, polarity = self.parity(net)
                 digest = hashlib.sha1("|".join(["parity", str(polarity)] + sorted(leaves)).encode()).hexdigest()
@@ -87,6 +91,10 @@ class Netlist:
                 digest = hashlib.sha1("|".join([kind, pin] + inputs).encode()).hexdigest()
         self.memo[net] = digest
         return digest
+
+    def driver_family(self, net):
+        source = self.driver.get(net)
+        return None if source is None else family(self.cells[source[0]][0])
 
     def parity(self, net):
         """Leaves and polarity of an exclusive-or tree, whatever its order and cells."""
@@ -182,6 +190,10 @@ def main():
             continue
         standing = routed.cells.get(name)
         if standing is None or family(standing[0]) != family(master) or pin not in standing[1]:
+            continue
+        # Repair may have rebuilt a cone under old names, so the routed net
+        # must still have the released structure
+        if routed.structure(standing[1][pin]) != old.structure(net):
             continue
         released.setdefault(old.structure(net), (name, pin))
 

@@ -434,22 +434,34 @@ proc eco_changed_cells {masters} {
 }
 
 # Repair may size and buffer the patch's cells and nets, but no cell that
-# the release placed: every other cell is held while the hook runs
+# the release placed: every other cell is held in size and place while the
+# hook runs
 proc eco_repair {new_cells hook} {
     set new {}
     foreach inst $new_cells {
         dict set new $inst 1
     }
     set held {}
+    set locked {}
     foreach inst [[db_block] getInsts] {
-        if {![dict exists $new $inst] && ![$inst isDoNotTouch]} {
+        if {[dict exists $new $inst]} {
+            continue
+        }
+        if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     run_hook $hook
     foreach inst $held {
         $inst setDoNotTouch 0
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
 
