@@ -176,7 +176,8 @@ def main():
         if new.cone_registers(d_net, set()) & added_set:
             changed.add(name)
     for pattern in args.changed:
-        matched = {name for name in new.registers() - added_set if fnmatch.fnmatchcase(name, pattern)}
+        literal = re.sub(r"([\[\]])", r"[\1]", pattern)
+        matched = {name for name in new.registers() - added_set if fnmatch.fnmatchcase(name, literal)}
         if not matched:
             sys.exit(f"eco_patch: --changed {pattern} matches no register")
         changed |= matched
