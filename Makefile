@@ -267,7 +267,7 @@ help-equiv:
 # Landing checks: floorplan and scan targets of each placed level, the
 # project's own checks on bad inputs, and the whole continuous integration run
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
-floorplan_check = BLOCK=$(1) DEF=$(BUILD)/$(1)/place.def LEFS="$(CHECK_LEFS) $(2)" \
+floorplan_check = BLOCK=$(1) DEF=$(if $(3),$(3),$(BUILD)/$(1)/place.def) LEFS="$(CHECK_LEFS) $(2)" \
   openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 .PHONY: tile-check-floorplan top-check-floorplan selftest ci help-checks
@@ -303,9 +303,9 @@ FOURSTATE_BENCH := tests/fourstate/kb_fourstate_tb.sv
 SHIFT_DIR ?= $(SIMS)
 kb_tile_SHIFT_NETLIST ?= $(kb_tile_LAST_NETLIST)
 kb_top_SHIFT_NETLIST ?= $(kb_top_LAST_NETLIST)
-kb_top_SHIFT_BLOCKS := $(kb_tile_LAST_NETLIST)
-kb_tile_SHIFT_CHAINS := --chains $(BUILD)/kb_tile/scan_chains.txt
-kb_top_SHIFT_CHAINS := --chains $(BUILD)/kb_top/scan_chains.txt --tile-chains $(BUILD)/kb_tile/scan_chains.txt
+kb_top_SHIFT_BLOCKS ?= $(kb_tile_LAST_NETLIST)
+kb_tile_SHIFT_CHAINS ?= --chains $(BUILD)/kb_tile/scan_chains.txt
+kb_top_SHIFT_CHAINS ?= --chains $(BUILD)/kb_top/scan_chains.txt --tile-chains $(BUILD)/kb_tile/scan_chains.txt
 
 $(SIM_CELLS): tests/cells/make_cells.py
 	python3 tests/cells/make_cells.py $(PLATFORM_DIR)/verilog/stdcell $@
@@ -355,7 +355,9 @@ help-sims:
 WORKLOAD_DIR ?= $(SIMS)/workload
 WORKLOAD_TOP_NETLIST ?= $(kb_top_LAST_NETLIST)
 WORKLOAD_TILE_NETLIST ?= $(kb_tile_LAST_NETLIST)
-WORKLOAD_FILES = rtl/kb_pkg.sv $(WORKLOAD_TILE_NETLIST) $(WORKLOAD_TOP_NETLIST) model/kb_model_pkg.sv tb/kb_tb.sv
+WORKLOAD_SOURCES ?= .
+WORKLOAD_FILES = $(WORKLOAD_SOURCES)/rtl/kb_pkg.sv $(WORKLOAD_TILE_NETLIST) $(WORKLOAD_TOP_NETLIST) \
+  $(WORKLOAD_SOURCES)/model/kb_model_pkg.sv $(WORKLOAD_SOURCES)/tb/kb_tb.sv
 WORKLOAD_LIMITS := signoff/kb_top.limits.toml
 WORKLOAD_SECONDS ?= 300
 
@@ -380,7 +382,7 @@ help-workload:
 # Flat timing: the top's last netlist with the tile's routed netlist in every
 # tile instance and each level's parasitics, one timer session for each mode
 # and corner, the modes of a corner side by side
-FLAT := $(BUILD)/flat
+FLAT ?= $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_TOP_NETLIST ?= $(kb_top_LAST_NETLIST)
@@ -624,11 +626,15 @@ R11_PATCHES := $(sort $(wildcard eco/*.patch))
 $(R11)/src.inputs: FORCE
 	$(call stamp,$(wildcard rtl/*.sv model/*.sv tb/*.sv) $(R11_PATCHES),r1_1)
 
+# The copy is patched beside the old one and each file replaced whole, so
+# that a run that reads the sources meanwhile never finds one missing.
 $(R11_SRC)/applied: $(R11)/src.inputs
-	rm -rf $(R11_SRC)
-	mkdir -p $(R11_SRC)
-	cp -r rtl model tb $(R11_SRC)/
-	for patch in $(R11_PATCHES); do patch -p1 -s -d $(R11_SRC) < $$patch || exit 1; done
+	rm -rf $(R11)/src.new
+	mkdir -p $(R11)/src.new $(R11_SRC)
+	cp -r rtl model tb $(R11)/src.new/
+	for patch in $(R11_PATCHES); do patch -p1 -s -d $(R11)/src.new < $$patch || exit 1; done
+	rsync -a --checksum --delete $(R11)/src.new/ $(R11_SRC)/
+	rm -rf $(R11)/src.new
 	touch $@
 
 .PHONY: r1_1-sources
@@ -724,3 +730,41 @@ r1_1-tile-equiv: $(R11)/kb_tile/final.odb
 
 r1_1-top-equiv: $(R11)/kb_top/final.odb
 	$(call equiv_run_at,kb_top,$(R11)/equiv_kb_top,$(call r1_1_rtl,kb_top),$(R11)/kb_top/final.v,$(R11)/kb_top/synth/stages)
+
+# The project's own checks on revision 1.1: flat timing, scan shift through
+# every chain, four-state reset run, floorplan and scan targets, the peak
+# workload on the final netlists, and slack against the pending list, each
+# on the ECO's netlists, chains and layouts
+R11_TILE := $(R11)/kb_tile
+R11_TOP := $(R11)/kb_top
+
+.PHONY: r1_1-flat-timing r1_1-fourstate r1_1-scan-shift r1_1-check-floorplan r1_1-workload r1_1-slack r1_1-own-checks
+r1_1-flat-timing: $(R11_TOP)/final.odb $(R11_TILE)/final.odb
+	$(MAKE) flat-timing FLAT=$(R11)/flat FLAT_TOP_NETLIST=$(R11_TOP)/final.v FLAT_TILE_NETLIST=$(R11_TILE)/final.v
+
+r1_1-fourstate: $(R11_SRC)/applied
+	$(MAKE) fourstate FOURSTATE_DIR=$(R11)/sims/fourstate FOURSTATE_RTL="$(call r1_1_rtl,kb_top)"
+
+r1_1-scan-shift: $(R11_TOP)/final.odb $(R11_TILE)/final.odb
+	$(MAKE) tile-scan-shift top-scan-shift SHIFT_DIR=$(R11)/sims \
+	  kb_tile_SHIFT_NETLIST=$(R11_TILE)/final.v kb_top_SHIFT_NETLIST=$(R11_TOP)/final.v kb_top_SHIFT_BLOCKS=$(R11_TILE)/final.v \
+	  kb_tile_SHIFT_CHAINS="--chains $(R11_TILE)/scan_chains.txt" \
+	  kb_top_SHIFT_CHAINS="--chains $(R11_TOP)/scan_chains.txt --tile-chains $(R11_TILE)/scan_chains.txt"
+
+r1_1-check-floorplan: $(R11_TOP)/final.odb $(R11_TILE)/final.odb
+	$(call floorplan_check,kb_tile,,$(R11_TILE)/final.def)
+	$(call floorplan_check,kb_top,$(R11_TILE)/abstract/kb_tile.lef,$(R11_TOP)/final.def)
+
+r1_1-workload: $(R11_TOP)/final.odb $(R11_TILE)/final.odb $(R11_SRC)/applied
+	$(MAKE) workload-netlist WORKLOAD_DIR=$(R11)/sims/workload WORKLOAD_SOURCES=$(R11_SRC) \
+	  WORKLOAD_TOP_NETLIST=$(R11_TOP)/final.v WORKLOAD_TILE_NETLIST=$(R11_TILE)/final.v
+
+r1_1-slack: $(R11_TOP)/final.odb $(R11_TILE)/final.odb
+	python3 scripts/check_slack.py r1_1/kb_tile r1_1/kb_top
+
+r1_1-own-checks: r1_1-flat-timing r1_1-fourstate r1_1-scan-shift r1_1-check-floorplan r1_1-workload r1_1-slack
+
+help: help-r1_1-checks
+help-r1_1-checks:
+	@echo "make r1_1-tile-equiv, r1_1-top-equiv  each level's ECO netlist against the patched RTL"
+	@echo "make r1_1-own-checks flat timing, scan shift, four-state, floorplan, workload and slack on revision 1.1 (build/r1_1)"

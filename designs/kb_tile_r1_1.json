@@ -23,34 +23,22 @@
     "sync": true
   },
   "bench": {
-    "top": "kb_tb",
+    "top": "kb_tile_tb",
     "files": [
-      "build/r1_1/src/rtl/kb_sync.sv",
-      "build/r1_1/src/rtl/kb_hdr_broadcast.sv",
-      "build/r1_1/src/rtl/kb_key_out.sv",
-      "build/r1_1/src/rtl/kb_reg_front.sv",
-      "build/r1_1/src/rtl/kb_core_regs.sv",
-      "build/r1_1/src/rtl/kb_bus_relay.sv",
-      "build/r1_1/src/rtl/kb_tile_bus.sv",
-      "build/r1_1/src/rtl/kb_top.sv",
       "build/r1_1/src/model/kb_model_pkg.sv",
-      "build/r1_1/src/tb/kb_tb.sv"
+      "build/r1_1/src/tb/kb_tile_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
-      "+test=profiles",
-      "+test=parity",
-      "+test=lane_toggle",
-      "+test=reset_traffic",
-      "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_transfer"
-    ],
-    "instance": "dut.u_tile0"
+      "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=registers +seed=2",
+      "+test=traffic +seed=3",
+      "+test=location +seed=4",
+      "+test=location +seed=5 +verilator+rand+reset+2 +verilator+seed+9"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "build/r1_1/src/model/kb_model_pkg.sv",

@@ -175,3 +175,64 @@ configuration of the top lists each one, and each must fail the bench.
      - ``profiles`` run (exactly two fields, in slots 0 and 5, and four
        fields); the planted fault ``r2_5_field_count`` fails it at every
        seed tried
+
+Revision 1.1
+------------
+
+The plan's section for revision 1.1 (ERROR_LOCATION, as an ECO) had one
+review, by reading, against the released specification and RTL. Runs named
+``location`` are the tile bench's (``tb/kb_tile_tb.sv`` as patched in
+``eco/``), the others the top bench's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - E1
+     - Lane 0 on, class map word 5 of lane 0 bad, headers of class 5, 9 and
+       12 back to back. The map error comes at S3, when the only class
+       register (``class1``, S1) holds 12, so the location names word 12 and
+       word 5 stays bad. The port class is the same, the range unit keeps
+       only the OR of its 16 errors, and a register read keeps only
+       ``addr[1:0]`` to its parity check, while the tile sees ``cfg_addr``
+       only in the request cycle.
+     - serious
+     - The class and port are carried through S2 and S3 beside the reads,
+       the range unit registers its 16 word errors at S3 and the lowest is
+       taken, and the register unit keeps ``addr[5:2]`` to stage C.
+     - ``location`` runs: every table and lane from a lookup, with other
+       classes, ports and entries in the neighbouring headers and one to
+       three bad range words, and every table from a register read with
+       ``cfg_addr`` changed right after the request cycle; each checks the
+       word captured
+   * - E2
+     - A broadcast write to RANGE word 2 (0xF042) reaches every tile as a
+       plain write to 0x042, because the tile sees only ``cfg_addr[11:0]``,
+       so a bench that expects every location cleared by it fails.
+     - medium
+     - A broadcast write to 0x003 with bit 31 set clears every tile's
+       location. Other broadcast writes act on it only as they act on
+       STATUS.
+     - top bench: locations captured in several tiles, a broadcast write to
+       0x003 and one to another register
+   * - E3
+     - Bring-up forces a port class parity error, rewrites the word and
+       clears STATUS. The location stays valid, so a later class map error in
+       traffic is seen in STATUS only, and software repairs the wrong word.
+     - minor
+     - A STATUS write that clears the captured table's and lane's bit clears
+       the location too, and an error in the same cycle is captured.
+     - top bench: the bring-up sequence followed by a class map error in
+       traffic; ``location`` runs: every way of clearing, and a clear meeting
+       an error one edge before, at and after the clear's edge
+
+Smaller points folded into the plan: the error bits are registered once
+before the capture, since the parity paths were the tile's worst; valid
+has its own read path; a clear zeroes every field; and the ECO's
+configuration lists the cells that it removes and the new clock sinks in
+its table of frozen items.

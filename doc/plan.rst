@@ -532,3 +532,93 @@ The bench covers 100 % of the RTL's lines and branches, and the mutant draws
 pass at the sign-off command's bars at both levels. From here, a change to
 ``rtl/`` needs a reason from a report, a review or a failing test, named in
 its commit.
+
+Revision 1.1: parity error location
+-----------------------------------
+
+STATUS tells software which table of a tile failed its parity check, but not
+which word, so software has to rewrite the whole table and cannot tell a
+single upset from a systematic fault. Revision 1.1 adds the tile's
+ERROR_LOCATION register, which holds the first error's table, lane, source
+and word, and the top's ``ID`` reads 0x4B42_0113 (``doc/interface.rst``,
+ERROR_LOCATION). Release 1.0 is frozen, so the change is made as an ECO on
+the released databases of both levels. The released ``rtl/``, ``tb/``,
+``model/`` and flow stay as they are, and ``make tile`` and ``make top``
+still write the release 1.0 layouts bit for bit. The RTL, model and bench
+changes are patches in ``eco/``, which make applies to a copy in
+``build/r1_1/src``.
+
+Capture in the tile
+~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 only the profile lookup kept the failing word beside its error
+bit. The class map and port class errors come at S3, when ``class1`` and
+``port1`` already hold a later header, the range unit kept only the OR of
+its 16 word errors, and the register unit kept only ``addr[1:0]`` of a read
+until its parity check at stage C. Revision 1.1 adds:
+
+* the class and port carried through S2 and S3 in the shared lookup, on the
+  lookup clock beside the reads (``class2``, ``class3``, ``port2``,
+  ``port3``). The lookup clock runs whenever any lane's does, so ``class3``
+  is the class of the header whose map error a lane raises at S3;
+* the 16 range word errors registered at S3 (``range_bad3``), beside the
+  OR that feeds STATUS. The lowest failing word is found from these
+  registers in the next cycle;
+* ``addr[5:2]`` of a read kept to stage C (``read_index_b``);
+* a stage E in the register unit: the lookup errors' winner (table, lane,
+  word), the lowest range word, each read error bit as it comes off its
+  parity tree, and the clearing writes, all registered once;
+* the capture register beside STATUS, with its own read path for the valid
+  bit, since control-space reads returned zero in bits 31:30.
+
+Stage E keeps every new gate off the parity trees. The first trial placed a
+priority encoder and the winner's multiplexer after the range and read
+parity trees, and missed setup by 193 ps. With the raw error bits registered
+the location follows STATUS by one cycle, and the clears are delayed with
+them so that a clear meets an error exactly as at STATUS. From a header
+sampled into the tile (S1), the location is loaded 4 edges later for class
+map, range and port class errors and 5 edges later for a profile error. A
+register read's location comes one edge after its ``cfg_ack``.
+
+The change adds 90 flip-flops to each tile, against about 55 planned: the 16
+range error bits take 12 more than a 4-bit word at S3, and the 8 read error
+bits and 9 delayed clears take the rest. They join the tile's chains, which
+had 106 free positions (24 chains of 396 and 2 of 395), so chains now hold
+up to 400 flip-flops with no new scan port. The top changes only the
+decode of ``ID`` bit 4.
+
+The ECO at each level
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level's ECO (``flow/kb_tile/eco.tcl``, ``flow/kb_top/eco.tcl``, with
+the shared steps in ``flow/lib/eco.tcl``) starts from that level's released
+routed database and works in these steps:
+
+#. The patched RTL is synthesized with the release's script and settings.
+   ``scripts/eco_patch.py`` compares it with the released synthesis and the
+   routed netlist. The registers that the patch adds, those whose next state
+   reads an added register, and those named by the level (the top's read data
+   bit 4) take their fan-in cone from the new netlist. A net of that cone
+   whose structure over the same registers and ports stands in the released
+   synthesis, and still stands in the routed netlist, is taken from the
+   database instead of being copied. Exclusive-or trees are compared as sets
+   of leaves, so a parity tree built in another order still matches. The old
+   cones that nothing reads any more are swept.
+#. The fillers are taken out. New cells go to the mean place of the cells
+   that they share nets with, and are legalized with every released cell
+   locked.
+#. Each new register hangs on the nearest leaf buffer of its own clock
+   (the core clock or the lookup clock), and joins the chain where it adds
+   the least wire, between two flip-flops of a chain with room.
+#. Repair sizes up and buffers the patch's cells and nets, with every
+   released cell held in size and place, first on placement estimates and
+   then on extracted wires after the route.
+#. Only the nets whose pins changed lose their wires, and the router takes
+   them again. The fillers go back in, and the final views are written as
+   the flow's final stage writes them.
+
+The tile's ECO adds 90 registers and 284 cells of logic to the released
+database and sweeps 30 cells of the old read-word cones. The top's adds 6
+cells and sweeps 6. Equivalence of each level's ECO netlist with the
+patched RTL, and each revision's own sign-off configuration, check the
+result (``runs/index.rst``).

@@ -173,12 +173,13 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [string match "M*" [$layer getName]]} {
-      if {[string range [$layer getName] 1 end] > $top_pin_layer} {
-        incr high_wires
-      }
+  # A routed layout's wires, read segment by segment
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [regexp {^M(\d+)$} [$layer getName] -> number] && $number > $top_pin_layer} {
+      incr high_wires
     }
   }
 }

@@ -39,17 +39,10 @@ what = "constant_output"
 names = ["key_tag[1]", "key_tag[9]", "key_tag[17]"]
 reason = "the segment bit of a segment 0 tag is 0 by definition (interface document, Key layout)"
 
-# The tile's own bench at its ports. The top's bench reaches the tile only
-# through the top's bus stage, which stays in reset a cycle longer at each
-# end, so it cannot see the tile's acknowledge in reset.
-[[extra_bench]]
-top = "kb_tile_tb"
-files = ["build/r1_1/src/model/kb_model_pkg.sv", "build/r1_1/src/tb/kb_tile_tb.sv"]
-plusargs = [
-  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
-  "+test=registers +seed=2",
-  "+test=traffic +seed=3",
-]
+# The design's bench is the tile's own, at its ports: it sees the tile's
+# acknowledge in reset, which the top's bench cannot, and its workload run is
+# the tile's peak workload for power. The top's bench tests the tile where it
+# stands, in the top's configuration.
 
 # Power and IR drop at the peak workload: the sustained window of back-to-back
 # minimum frames with every lane on a two-segment profile

@@ -150,3 +150,39 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_tile*.scan_in"]
 reason = "scan data, read only in shift mode; in this mode scan_en = 0 deselects it inside the tiles, whose timing model keeps the scan inputs' arcs"
+
+# Revision 1.1 is an ECO on the released routed top, whose pins, outline,
+# placement and clock tree it keeps; it reads revision 1.1's tile views, whose
+# pins and outline are those of release 1.0. The fillers that it takes out and
+# puts back are not counted as changes. The exceptions are the cells of the
+# old cone of the ID's read data bit 4, which the ECO sweeps.
+[frozen]
+start = "build/kb_top/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_32283_", "_32284_", "load_slew61070", "rebuffer11116", "rebuffer11118", "rebuffer17788"]
+reason = "the ECO sweeps the old cone of read data bit 4, which the ID's new value changes"
+
+# Goals of the ECO, set from the patch's synthesis: 6 cells of new logic,
+# with room for repair buffers; no cell of the release moved or resized; the
+# 6 cells of the old cone removed; and nets rerouted within ten times the
+# dozen or so nets whose pins the patch changes, since the router also moves
+# wires beside them
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 6
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
