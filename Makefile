@@ -414,7 +414,7 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) scripts/
 IR_TILE_RUN ?= $(BUILD)/signoff/kb_tile
 IR_TOP_RUN ?= $(BUILD)/signoff/kb_top
 
-IR_CHECK := $(BUILD)/ir_check
+IR_CHECK ?= $(BUILD)/ir_check
 
 # The slow corner's runs take power and drop at SS, so they get their own
 # folder and skip the layout tool's solve, which is at the typical supply:
@@ -503,12 +503,20 @@ signoff-steps:
 	$(MAKE) signoff-top
 	$(MAKE) ir-check ir-report
 
-signoff:
+# Release 1.0's sign-off, as its release run r23 ran it
+signoff-1.0:
 	scripts/watch_memory.sh $(SIGNOFF_MEMORY) $(MAKE) signoff-steps
+
+# make signoff signs off revision 1.1: both levels of release 1.0 are built as
+# the ECOs' start, the ECOs applied, and the sign-off command and the
+# project's own checks run on revision 1.1, in the order of release 1.0's
+signoff:
+	scripts/watch_memory.sh $(SIGNOFF_MEMORY) $(MAKE) signoff-r1_1-steps
 
 help: help-signoff
 help-signoff:
-	@echo "make signoff         both levels to GDS, the sign-off command at each, and the project's own checks;"
+	@echo "make signoff         revision 1.1: release 1.0 built, the ECOs applied, the sign-off command at each level"
+	@echo "                     and the project's own checks; make signoff-1.0 runs release 1.0's"
 	@echo "                     wall time and peak memory in build/signoff/make_signoff.txt (SIGNOFF_FLAGS=--record)"
 	@echo "make doc-pictures    the README's layout picture from the routed top"
 
@@ -768,3 +776,37 @@ help: help-r1_1-checks
 help-r1_1-checks:
 	@echo "make r1_1-tile-equiv, r1_1-top-equiv  each level's ECO netlist against the patched RTL"
 	@echo "make r1_1-own-checks flat timing, scan shift, four-state, floorplan, workload and slack on revision 1.1 (build/r1_1)"
+
+# Revision 1.1's sign-off at each level, its own checks, and the drop checks
+# on both levels' runs
+R11_TILE_RUN := $(BUILD)/signoff/kb_tile_r1_1
+R11_TOP_RUN := $(BUILD)/signoff/kb_top_r1_1
+
+.PHONY: signoff-r1_1-tile signoff-r1_1-top signoff-r1_1-layout-checks signoff-r1_1-steps r1_1-ir-check r1_1-ir-report
+signoff-r1_1-tile: $(R11_TILE)/final.gds
+	signoff run signoff/kb_tile_r1_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Reads the tile's whole run in build/signoff/kb_tile_r1_1
+signoff-r1_1-top: $(R11_TOP)/final.gds
+	signoff run signoff/kb_top_r1_1.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
+
+signoff-r1_1-layout-checks: $(R11_TOP)/final.gds $(R11_TOP)/reports/routed.png
+	$(MAKE) r1_1-tile-equiv r1_1-top-equiv r1_1-own-checks
+
+signoff-r1_1-steps:
+	$(MAKE) $(R11_TILE)/final.gds $(R11_TILE)/abstract/kb_tile.lef $(R11_TILE)/reports/routed.png
+	$(MAKE) -j 2 signoff-r1_1-tile signoff-r1_1-layout-checks
+	$(MAKE) signoff-r1_1-top
+	$(MAKE) r1_1-ir-check r1_1-ir-report
+
+r1_1-ir-check:
+	$(MAKE) ir-check IR_TOP_RUN=$(R11_TOP_RUN) IR_TILE_RUN=$(R11_TILE_RUN) IR_DB=$(R11_TOP)/final.odb IR_CHECK=$(R11)/ir_check
+
+r1_1-ir-report:
+	$(MAKE) ir-report IR_TOP_RUN=$(R11_TOP_RUN) IR_TILE_RUN=$(R11_TILE_RUN) IR_CHECK=$(R11)/ir_check \
+	  IR_OUT=$(R11)/ir IR_ROUTER_OUT=$(R11)/ir_router
+
+# The README's picture, of revision 1.1's routed top
+.PHONY: r1_1-doc-pictures
+r1_1-doc-pictures: $(R11_TOP)/reports/routed.png
+	convert $< -resize 480x doc/images/kb_top_routed.png

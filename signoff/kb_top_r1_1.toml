@@ -68,33 +68,34 @@ name = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en", "scan_in*", "scan_out
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Faults of the design review, each planted back into a copy of the RTL
+# Faults of the design review, each planted back into the patched copy of
+# the RTL that the revision builds from (the same faults as release 1.0's)
 [[fault]]
-patch = "tests/faults/f1_lane_gate_reset.patch"
+patch = "tests/faults/r1_1/f1_lane_gate_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/f2_range_unmasked.patch"
+patch = "tests/faults/r1_1/f2_range_unmasked.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/f6_commit_unflagged.patch"
+patch = "tests/faults/r1_1/f6_commit_unflagged.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/r2_1_shared_gate.patch"
+patch = "tests/faults/r1_1/r2_1_shared_gate.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/r2_3_replay_performed.patch"
+patch = "tests/faults/r1_1/r2_3_replay_performed.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/r2_4_parity_unqualified.patch"
+patch = "tests/faults/r1_1/r2_4_parity_unqualified.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/r2_5_field_count.patch"
+patch = "tests/faults/r1_1/r2_5_field_count.patch"
 fails = "bench"
 
 [[allow]]
