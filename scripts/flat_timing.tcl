@@ -124,14 +124,77 @@ proc tree_check {clock_pins} {
     return [list $worst $worst_net]
 }
 
-proc rising_arrival {pin clock} {
+proc arrival_range {pin clock} {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     set head "($clock ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
         error "flat timing: no rising $clock arrival at [get_full_name $pin]"
     }
+    list $early $late
+}
+
+proc rising_arrival {pin clock} {
+    lassign [arrival_range $pin $clock] early late
     expr {($early + $late) / 2}
+}
+
+# The top's sign-off times each tile as a Liberty macro, so its port budgets
+# count from the top's own register whose clock arrives nearest the mean of
+# the top's own registers (ties go to the first name). The result is
+# {pin early late mean registers}.
+proc top_reference {clock} {
+    set_propagated_clock [get_clocks $clock]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[lindex [split $name /] 0] in $::tiles} {
+            continue
+        }
+        if {1 in [lmap out [get_pins -of_objects [$pin instance] -filter "direction == output"] { sta::is_clock $out }]} {
+            continue
+        }
+        lassign [arrival_range $pin $clock] early late
+        lappend arrivals [list [expr {($early + $late) / 2}] $name $early $late]
+    }
+    if {![llength $arrivals]} {
+        error "flat timing: no register of the top is clocked by $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 0 }]] / [llength $arrivals]}]
+    set ranked [lmap item $arrivals { lreplace $item 0 0 [expr {abs([lindex $item 0] - $mean)}] }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name early late
+    list $name $early $late [format %.2f $mean] [llength $arrivals]
+}
+
+# Stands in for set_input_delay and set_output_delay while the SDC is read.
+# A budget with a reference pin is set from the clock edge instead, moved by
+# the sign-off's reference arrival (late for -max, early for -min). We drop
+# the pin that at_mean_arrival gives, because here it is chosen among the
+# tiles' registers too, and because this timer takes a reference's early
+# arrival for output setup where the sign-off takes the late one.
+proc budget_delay {command args} {
+    set words $args
+    sta::parse_key_args $command words keys {-clock -reference_pin} \
+        flags {-rise -fall -max -min -clock_fall -source_latency_included -network_latency_included -add_delay}
+    if {![info exists keys(-reference_pin)]} {
+        return [uplevel 1 [list ::flat_$command {*}$args]]
+    }
+    if {[info exists flags(-max)] == [info exists flags(-min)]} {
+        error "flat timing: $command with a reference pin needs exactly one of -max and -min"
+    }
+    set clock [get_name [lindex [get_clocks $keys(-clock)] 0]]
+    if {![dict exists $::references $clock]} {
+        dict set ::references $clock [top_reference $clock]
+    }
+    lassign [dict get $::references $clock] pin early late
+    set reference [expr {[info exists flags(-max)] ? $late : $early}]
+    lassign $words delay ports
+    set delay [expr {$command eq "set_input_delay" ? $delay + $reference : $delay - $reference}]
+    set options [list -clock $clock]
+    foreach flag [array names flags] {
+        lappend options $flag
+    }
+    uplevel 1 [list ::flat_$command {*}$options $delay $ports]
 }
 
 proc arrival_line {instance side role cells} {
@@ -167,14 +230,16 @@ proc worst_through {instance side check pins} {
     line boundary $instance $side $check [format %.2f $worst] $start $finish
 }
 
-# Worst slack and the sum of the negative slacks over the paths that the
-# options select, one path an endpoint
+# Worst slack, the sum of the negative slacks and the worst path's ends over
+# the paths that the options select, one path an endpoint
 proc path_slack {min_max options} {
     set worst ""
     foreach end [find_timing_paths {*}$options -path_delay $min_max -group_path_count 1] {
         set slack [ps [$end slack]]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
+            set start [get_full_name [[[$end path] start_path] pin]]
+            set finish [get_full_name [$end pin]]
         }
     }
     if {$worst eq ""} {
@@ -185,7 +250,7 @@ proc path_slack {min_max options} {
                      -endpoint_path_count 1 -slack_max 0] {
         set total [expr {$total + [ps [$end slack]]}]
     }
-    return [list [format %.2f $worst] [format %.2f $total]]
+    return [list [format %.2f $worst] [format %.2f $total] $start $finish]
 }
 
 proc run_session {} {
@@ -214,9 +279,9 @@ proc run_session {} {
         link_design kb_top
     }
     lassign [leaf_check] leaves empty_cells
-    set tiles [lsort [lsearch -all -inline -regexp [lmap cell [get_cells u_tile*] { get_full_name $cell }] {^u_tile\d+$}]]
-    if {[llength $tiles] != 8} {
-        error "flat timing: [llength $tiles] tile instances in the top, not 8"
+    set ::tiles [lsort [lsearch -all -inline -regexp [lmap cell [get_cells u_tile*] { get_full_name $cell }] {^u_tile\d+$}]]
+    if {[llength $::tiles] != 8} {
+        error "flat timing: [llength $::tiles] tile instances in the top, not 8"
     }
     line netlists $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST)
     line cells $leaves [join $empty_cells ,]
@@ -238,7 +303,7 @@ proc run_session {} {
         read_spef $::env(FLAT_TOP_SPEF)
         line parasitics top $::env(FLAT_TOP_SPEF)
     }
-    foreach tile $tiles {
+    foreach tile $::tiles {
         read_spef -path $tile $::env(FLAT_TILE_SPEF)
     }
     line parasitics tile $::env(FLAT_TILE_SPEF)
@@ -247,23 +312,32 @@ proc run_session {} {
         [figure $text {Found (\d+) partially unannotated drivers} "partly annotated count"]
     line time parasitics [seconds_since $start]
 
-    # Constraints with the tree built
+    # Constraints with the tree built, port budgets from the sign-off's reference
     set ::clock_tree_built 1
+    set ::references {}
+    foreach command {set_input_delay set_output_delay} {
+        rename $command ::flat_$command
+        interp alias {} $command {} budget_delay $command
+    }
     read_sdc constraints/kb_top.$mode.sdc
+    foreach command {set_input_delay set_output_delay} {
+        interp alias {} $command {}
+        rename ::flat_$command $command
+    }
     set_propagated_clock [all_clocks]
+    dict for {clock reference} $::references {
+        line reference $clock {*}$reference
+    }
     line time constraints [seconds_since $start]
 
-    # Slack between registers, across and inside the hierarchy, which this
-    # run judges; slack at the top's ports, whose budgets count from the
-    # mean clock arrival of the top's own registers in the top's sign-off
-    # run but of every register here, is given for information
+    # Slack between registers, across and inside the hierarchy, and at the
+    # top's ports
     foreach check {setup hold} min_max {max min} {
         lassign [path_slack $min_max [list -from [all_registers] -to [all_registers]]] worst total
         line slack $check worst $worst
         line slack $check total $total
-        lassign [path_slack $min_max [list -from [all_inputs]]] in_worst
-        lassign [path_slack $min_max [list -to [all_outputs]]] out_worst
-        line ports $check [format %.2f [expr {min($in_worst, $out_worst)}]]
+        line ports $check in {*}[path_slack $min_max [list -from [all_inputs]]]
+        line ports $check out {*}[path_slack $min_max [list -to [all_outputs]]]
     }
     report_checks -path_delay max -format full_clock_expanded -digits 2 > $::out_dir/${mode}_${corner}_paths.rpt
     report_checks -path_delay min -format full_clock_expanded -digits 2 >> $::out_dir/${mode}_${corner}_paths.rpt
@@ -276,7 +350,7 @@ proc run_session {} {
     foreach pin $clock_pins {
         dict set ::register_clock [get_full_name [$pin instance]] $pin
     }
-    foreach tile $tiles {
+    foreach tile $::tiles {
         set inputs [get_pins -quiet [lmap pattern $::in_pins { string cat $tile/ $pattern }] -filter "direction == input"]
         set outputs [get_pins -quiet [lmap pattern $::out_pins { string cat $tile/ $pattern }] -filter "direction == output"]
         if {![llength $inputs] || ![llength $outputs]} {
@@ -352,11 +426,22 @@ proc spef_warnings {log} {
     return [list [llength $found] [lindex $found 0]]
 }
 
+proc judge {worst key pending pending_file} {
+    if {$worst >= 0} {
+        return pass
+    }
+    if {[dict exists $pending $key]} {
+        return "open, listed in $pending_file"
+    }
+    return FAIL
+}
+
 proc session_report {mode corner rows pending pending_file} {
     set lines {}
     set missed {}
     set slack {}
     set ports {}
+    set references {}
     set boundary {}
     set arrival {}
     set times {}
@@ -364,7 +449,8 @@ proc session_report {mode corner rows pending pending_file} {
     foreach row $rows {
         switch [lindex $row 0] {
             slack { dict set slack [lindex $row 1] [lindex $row 2] [lindex $row 3] }
-            ports { dict set ports [lindex $row 1] [lindex $row 2] }
+            ports { dict set ports [lindex $row 1] [lindex $row 2] [lrange $row 3 end] }
+            reference { dict set references [lindex $row 1] [lrange $row 2 end] }
             boundary { dict set boundary [lindex $row 1] [lindex $row 2] [lindex $row 3] [lrange $row 4 end] }
             arrival { dict set arrival [lindex $row 1] [lindex $row 2] [lindex $row 3] [lrange $row 4 end] }
             time { dict set times [lindex $row 1] [lindex $row 2] }
@@ -385,20 +471,42 @@ proc session_report {mode corner rows pending pending_file} {
         set worst [dict get $slack $check worst]
         set total [dict get $slack $check total]
         set key kb_top.flat.$mode.$corner.$check
-        if {$worst >= 0} {
-            set verdict pass
-        } elseif {[dict exists $pending $key]} {
-            set verdict "open, listed in $pending_file"
-        } else {
-            set verdict FAIL
+        set verdict [judge $worst $key $pending $pending_file]
+        if {$verdict eq "FAIL"} {
             lappend missed "$key: worst slack $worst ps, TNS $total ps"
         }
         dict set verdicts $check $verdict
         lappend lines [format "  %-6s worst %9.2f  TNS %12.2f  %s" $check $worst $total $verdict]
     }
+
+    # Port slack against the pending list
+    if {![dict size $references]} {
+        error "no port budget reference"
+    }
+    dict for {clock reference} $references {
+        lassign $reference pin early late mean count
+        lappend lines [format "  %-6s port budgets from %s, early %.2f, late %.2f (mean %.2f of %d registers in the top)" \
+            $clock $pin $early $late $mean $count]
+    }
     foreach check {setup hold} {
-        lappend lines [format "  %-6s at the ports %9.2f  (budgets judged by the top's sign-off run)" \
-            $check [dict get $ports $check]]
+        set worst ""
+        foreach side {in out} {
+            lassign [dict get $ports $check $side] side_worst side_total start finish
+            if {$worst eq "" || $side_worst < $worst} {
+                lassign [list $side_worst $side_total $start $finish] worst total worst_start worst_finish
+            }
+        }
+        set key kb_top.flat.$mode.$corner.ports.$check
+        set verdict [judge $worst $key $pending $pending_file]
+        if {$verdict eq "FAIL"} {
+            lappend missed "$key: worst port slack $worst ps ($worst_start to $worst_finish), TNS $total ps"
+        }
+        dict set verdicts ports_$check $verdict
+        foreach side {in out} label {inputs outputs} {
+            lassign [dict get $ports $check $side] side_worst side_total start finish
+            lappend lines [format "  %-6s %-7s %9.2f  TNS %12.2f  %s  %s to %s" $check $label $side_worst \
+                $side_total [expr {$side_worst >= 0 ? "pass" : $verdict}] $start $finish]
+        }
     }
 
     # Boundary table
@@ -431,11 +539,23 @@ proc session_report {mode corner rows pending pending_file} {
         "\"cells\": $cells" "\"seconds\": [dict get $times boundary]" \
         "\"top_parasitics\": [json_string $top_spef]"]
     foreach check {setup hold} {
-        lappend entry "\"${check}_ports_ps\": [dict get $ports $check]" \
-            "\"${check}_worst_ps\": [dict get $slack $check worst]" \
+        lappend entry "\"${check}_worst_ps\": [dict get $slack $check worst]" \
             "\"${check}_tns_ps\": [dict get $slack $check total]" \
             "\"${check}_verdict\": [json_string [dict get $verdicts $check]]"
+        foreach side {in out} label {inputs outputs} {
+            lassign [dict get $ports $check $side] side_worst side_total start finish
+            lappend entry "\"${check}_${label}_ps\": $side_worst" "\"${check}_${label}_tns_ps\": $side_total" \
+                "\"${check}_${label}_path\": \[[json_string $start], [json_string $finish]\]"
+        }
+        lappend entry "\"${check}_ports_verdict\": [json_string [dict get $verdicts ports_$check]]"
     }
+    set references_json {}
+    dict for {clock reference} $references {
+        lassign $reference pin early late mean count
+        lappend references_json "[json_string $clock]: {\"pin\": [json_string $pin], \"early_ps\": $early,\
+            \"late_ps\": $late, \"mean_ps\": $mean, \"registers\": $count}"
+    }
+    lappend entry "\"references\": {[join $references_json {, }]}"
     set tiles_json {}
     foreach tile [lsort [dict keys $arrival]] {
         set sides {}
@@ -509,10 +629,10 @@ proc run_report {} {
     }
     lappend report "" \
         "setup, hold: worst and total negative slack of the paths from register to register, across" \
-        "and inside the tiles, which decide the verdict. at the ports: worst slack from the top's" \
-        "inputs and to its outputs, for information; their budgets count from the register nearest" \
-        "the mean clock arrival, which here is taken over the tiles' registers too, and the top's" \
-        "sign-off run judges them against its own registers." \
+        "and inside the tiles. inputs, outputs: the same from the top's inputs and to its outputs." \
+        "As in the top's sign-off, each port budget counts from the top's own register nearest the" \
+        "mean clock arrival of the top's registers, at its late arrival for setup and its early one" \
+        "for hold. A negative figure fails unless the pending list names it." \
         "boundary: worst slack through the tile's header and register inputs (T2 and the bus stage" \
         "to S1) and through its key and register outputs (S5 to T3 and the bus stage). launch and" \
         "capture: register count, mean clock arrival and its spread, midway between early and late." \

@@ -68,7 +68,7 @@ expect_failure scan_shift_swap "SCAN SHIFT FAIL" \
   make --no-print-directory top-scan-shift kb_top_SHIFT_NETLIST="$scratch/scan_swap_top.v" SHIFT_DIR="$scratch/scan_swap"
 
 # Flat timing: a top whose clock tree is not built, and session results with
-# a hold miss that the pending list does not name
+# a hold miss and a key output miss that the pending list does not name
 expect_failure flat_timing_no_tree "clock tree is not built" \
   make --no-print-directory flat-timing FLAT="$scratch/flat_no_tree" FLAT_CORNERS=FF FLAT_MODES=func \
     FLAT_TOP_NETLIST=build/kb_top/place.v FLAT_TOP_SPEF=
@@ -77,6 +77,16 @@ cp -r tests/cases/flat_negative "$scratch/flat_negative"
 expect_failure flat_timing_hold "FAIL kb_top.flat.func.FF.hold" \
   env FLAT_STEP=report FLAT_DIR="$scratch/flat_negative" FLAT_MODES="func shift" FLAT_CORNERS="SS FF" \
     FLAT_PENDING=tests/cases/flat_negative/pending tclsh scripts/flat_timing.tcl
+expect_failure flat_timing_ports "FAIL kb_top.flat.func.SS.ports.setup" \
+  env FLAT_STEP=report FLAT_DIR="$scratch/flat_negative" FLAT_MODES="func shift" FLAT_CORNERS="SS FF" \
+    FLAT_PENDING=tests/cases/flat_negative/pending tclsh scripts/flat_timing.tcl
+
+# Flat timing: a session whose port budgets name no reference register
+grep -v "^reference" tests/cases/flat_negative/shift_FF.tsv > "$scratch/flat_negative/shift_FF.tsv"
+expect_failure flat_timing_reference "shift FF: unreadable results" \
+  env FLAT_STEP=report FLAT_DIR="$scratch/flat_negative" FLAT_MODES="func shift" FLAT_CORNERS="SS FF" \
+    FLAT_PENDING=tests/cases/flat_negative/pending tclsh scripts/flat_timing.tcl
+cp tests/cases/flat_negative/shift_FF.tsv "$scratch/flat_negative/shift_FF.tsv"
 
 # Flat timing: a session that read a tile SPEF written for another netlist
 cp tests/cases/flat_negative/shift_SS.log "$scratch/flat_negative/shift_SS.log"
