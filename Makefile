@@ -626,20 +626,22 @@ help-handoff:
 # Revision 1.1 (parity error location) is an ECO on the release 1.0
 # databases. The released rtl/, model/ and tb/ stay as they are, and the
 # patches in eco/ are applied to a copy of them in build/r1_1/src, which the
-# revision's design files name.
+# revision's design files name. The four-state bench, which reads the ID,
+# is copied and patched with them.
 R11 := $(BUILD)/r1_1
 R11_SRC := $(R11)/src
 R11_PATCHES := $(sort $(wildcard eco/*.patch))
 
 $(R11)/src.inputs: FORCE
-	$(call stamp,$(wildcard rtl/*.sv model/*.sv tb/*.sv) $(R11_PATCHES),r1_1)
+	$(call stamp,$(wildcard rtl/*.sv model/*.sv tb/*.sv tests/fourstate/*.sv) $(R11_PATCHES),r1_1)
 
 # The copy is patched beside the old one and each file replaced whole, so
 # that a run that reads the sources meanwhile never finds one missing.
 $(R11_SRC)/applied: $(R11)/src.inputs
 	rm -rf $(R11)/src.new
-	mkdir -p $(R11)/src.new $(R11_SRC)
+	mkdir -p $(R11)/src.new/tests $(R11_SRC)
 	cp -r rtl model tb $(R11)/src.new/
+	cp -r tests/fourstate $(R11)/src.new/tests/
 	for patch in $(R11_PATCHES); do patch -p1 -s -d $(R11)/src.new < $$patch || exit 1; done
 	rsync -a --checksum --delete $(R11)/src.new/ $(R11_SRC)/
 	rm -rf $(R11)/src.new
@@ -751,7 +753,8 @@ r1_1-flat-timing: $(R11_TOP)/final.odb $(R11_TILE)/final.odb
 	$(MAKE) flat-timing FLAT=$(R11)/flat FLAT_TOP_NETLIST=$(R11_TOP)/final.v FLAT_TILE_NETLIST=$(R11_TILE)/final.v
 
 r1_1-fourstate: $(R11_SRC)/applied
-	$(MAKE) fourstate FOURSTATE_DIR=$(R11)/sims/fourstate FOURSTATE_RTL="$(call r1_1_rtl,kb_top)"
+	$(MAKE) fourstate FOURSTATE_DIR=$(R11)/sims/fourstate FOURSTATE_RTL="$(call r1_1_rtl,kb_top)" \
+	  FOURSTATE_BENCH=$(R11_SRC)/tests/fourstate/kb_fourstate_tb.sv
 
 r1_1-scan-shift: $(R11_TOP)/final.odb $(R11_TILE)/final.odb
 	$(MAKE) tile-scan-shift top-scan-shift SHIFT_DIR=$(R11)/sims \
