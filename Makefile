@@ -529,6 +529,7 @@ HANDOFF_TILE_DIR ?= $(BUILD)/kb_tile
 HANDOFF_TOP_DIR ?= $(BUILD)/kb_top
 HANDOFF_TILE_RUN ?= $(BUILD)/signoff/kb_tile
 HANDOFF_TOP_RUN ?= $(BUILD)/signoff/kb_top
+HANDOFF_BUMPS ?= $(HANDOFF_TOP_DIR)/bumps.csv
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := scripts/handoff_sdc.tcl scripts/grid_table.tcl scripts/handoff_manifest.py
 
@@ -548,7 +549,7 @@ handoff_views = $(1)/$(1).odb=$(2)/final.odb $(1)/$(1).def=$(2)/final.def $(1)/$
 
 HANDOFF_COPIES := $(call handoff_views,kb_tile,$(HANDOFF_TILE_DIR),$(HANDOFF_TILE_RUN)) \
   $(call handoff_views,kb_top,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP_RUN)) \
-  kb_top/bumps.csv=$(HANDOFF_TOP_DIR)/bumps.csv kb_top/kb_top.bumps.toml=signoff/kb_top.bumps.toml \
+  kb_top/bumps.csv=$(HANDOFF_BUMPS) kb_top/kb_top.bumps.toml=signoff/kb_top.bumps.toml \
   kb_tile/kb_tile.scan_chains.txt=$(HANDOFF_TILE_DIR)/scan_chains.txt \
   kb_top/kb_top.scan_chains.txt=$(HANDOFF_TOP_DIR)/scan_chains.txt \
   pins/parser_side.pins=flow/pins/parser_side.pins pins/tcam_side.pins=flow/pins/tcam_side.pins
@@ -722,6 +723,7 @@ endef
 $(eval $(call r1_1_eco_rules,kb_tile))
 $(eval $(call r1_1_eco_rules,kb_top))
 $(R11)/kb_tile/abstract/kb_tile_slow.lib $(R11)/kb_tile/abstract/kb_tile_fast.lib $(R11)/kb_tile/abstract/kb_tile_typical.lib: $(R11)/kb_tile/abstract/kb_tile.lef
+$(R11)/kb_top/abstract/kb_top_slow.lib $(R11)/kb_top/abstract/kb_top_fast.lib $(R11)/kb_top/abstract/kb_top_typical.lib: $(R11)/kb_top/abstract/kb_top.lef
 
 .PHONY: r1_1-tile r1_1-top r1_1
 r1_1-tile: $(R11)/kb_tile/final.gds $(R11)/kb_tile/abstract/kb_tile.lef
@@ -813,3 +815,10 @@ r1_1-ir-report:
 .PHONY: r1_1-doc-pictures
 r1_1-doc-pictures: $(R11_TOP)/reports/routed.png
 	convert $< -resize 480x doc/images/kb_top_routed.png
+
+# Revision 1.1's hand-off: the ECO's layouts and views, with the parasitics
+# of its whole runs. The bumps are the release's, which the ECO keeps.
+.PHONY: r1_1-handoff
+r1_1-handoff:
+	$(MAKE) handoff HANDOFF=$(R11)/handoff HANDOFF_TILE_DIR=$(R11_TILE) HANDOFF_TOP_DIR=$(R11_TOP) \
+	  HANDOFF_TILE_RUN=$(R11_TILE_RUN) HANDOFF_TOP_RUN=$(R11_TOP_RUN) HANDOFF_BUMPS=$(BUILD)/kb_top/bumps.csv
