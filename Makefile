@@ -688,7 +688,7 @@ kb_top_R11_BLOCK_VIEWS := $(addprefix $(R11)/kb_tile/abstract/kb_tile,.lef _slow
 kb_top_R11_BLOCK_GDS := $(R11)/kb_tile/final.gds
 ECO_STAGE_FILES = scripts/eco_patch.py flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/common.tcl flow/lib/report.tcl \
   flow/lib/clock_report.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
-  $(PNR_HOOKS)/eco_repair.tcl $(PNR_HOOKS)/eco_routed_repair.tcl
+  $(PNR_HOOKS)/eco_repair_design.tcl $(PNR_HOOKS)/eco_repair.tcl $(PNR_HOOKS)/eco_routed_repair.tcl
 
 define r1_1_eco_rules
 $(R11)/$(1)/eco.inputs: $(R11)/$(1)/synth.v $(BUILD)/$(1)/final.odb $$($(1)_R11_BLOCK_VIEWS) FORCE

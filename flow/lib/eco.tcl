@@ -508,8 +508,15 @@ proc eco_patch_logic {patch chains new_chains} {
     # loads slow nets that the release timed. Repair sizes and buffers them,
     # and the cells that it adds or resizes are placed again with the rest
     # locked.
+    # The scan enable is held by case analysis, which gives its nets a
+    # nominal slew, so the new flops' loads on its tree are repaired with
+    # the constant lifted, as the flow's route stage does. The first ECO
+    # left 12 new scan enable pins at 426 ps against 320.
     estimate_parasitics -placement
-    eco_repair [concat $registers $cells] eco_repair
+    unset_case_analysis [get_ports scan_en]
+    eco_repair [concat $registers $cells] eco_repair_design
+    read_sdc $::env(SDC_FILE)
+    eco_repair [eco_changed_cells $::eco_start_masters] eco_repair
     set repaired [eco_changed_cells $::eco_start_masters]
     eco_legalize $repaired
     foreach inst $repaired {
