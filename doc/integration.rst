@@ -10,7 +10,20 @@ and its LEF blocks every layer from M1 to M9 over the whole die, so the chip
 routes nothing across it. Its supply comes only from bumps, which land on the
 M9 straps that form its VDD and VSS pins.
 
-This is release 1.0. Its run r23 (``make signoff SIGNOFF_FLAGS=--release``
+Revision 1.1 changes no pin, port, pin position, outline, grid or bump of
+either level, and the chip's view of the block stays that of release 1.0
+apart from what follows. Each tile has a new register, ERROR_LOCATION, at
+tile address 0x003 (``cfg_addr`` 0x0003 to 0x7003 for tiles 0 to 7, and
+0xF003 for a broadcast write), which holds where the first parity error since it was cleared was
+found. Software that clears STATUS after forcing parity errors at bring-up
+also clears it. The top's ``ID`` reads 0x4B42_0113 (release 1.0: 0x4B42_0103),
+so software can tell the revisions apart. The tile's scan chains hold up to
+400 flip-flops (396 before), with the same scan ports, so a tester's chain
+lengths change; the hand-off's chain files give the new order. Revision 1.1
+is not signed off yet; its state is in the README and in
+``runs/index.rst``, and its hand-off views come from ``make r1_1-handoff``.
+
+Release 1.0 is described below. Its run r23 (``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout) says ``SIGNOFF PASS`` at both levels under the
 release bars, on the same layouts that the whole runs r21 (top) and r22
 (tile) signed off; ``runs/index.rst`` gives them all. The pin
