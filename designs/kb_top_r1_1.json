@@ -60,7 +60,8 @@
       "+test=reset_traffic",
       "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=location"
     ]
   },
   "spec": "doc/interface.rst",

@@ -291,7 +291,9 @@ reads zero and ignores writes. Address bits 15:12 select the target:
    * - 8
      - registers of ``kb_top``
    * - 15
-     - every tile: a write goes to all eight tiles; a read returns tile 0's value
+     - every tile: a write goes to all eight tiles; a read is performed in all
+       eight, so each checks the parity of the word it reads, and returns
+       tile 0's value
    * - 9 to 14
      - none
 
@@ -496,8 +498,10 @@ same header.
   error, bit 8 for range and bit 9 for port class, whatever the source,
 * the core reset.
 
-A clearing write acts on ERROR_LOCATION one cycle after it acts on STATUS,
-and is matched against the value that the register holds then. An event
+A clearing write acts on ERROR_LOCATION one cycle after the edge that
+performs it, which for a STATUS write is the edge at which it acts on STATUS
+(a write to ERROR_LOCATION is performed at the same edge of its transfer).
+A STATUS write is matched against the value that the register holds then. An event
 whose STATUS bit is set at the edge at which a clearing write acts on STATUS
 meets the clear: the register is cleared and the event captured in the same
 cycle, so it reads ``valid`` with that event's fields. An event whose STATUS
