@@ -433,13 +433,31 @@ proc eco_changed_cells {masters} {
     return $changed
 }
 
-# Repair may size and buffer the patch's cells and nets, but no cell that
-# the release placed: every other cell is held in size and place while the
-# hook runs
+# Repair may size and buffer the patch's cells and nets, but no cell or net
+# that the release had: every other cell is held in size and place, and
+# every other net unbuffered, while the hook runs. A first tile ECO held
+# cells alone, and repair put a buffer on the released input path of
+# hdr_port[1], which cost it 3.6 ps of setup at FF.
 proc eco_repair {new_cells hook} {
     set new {}
+    set free_nets {}
     foreach inst $new_cells {
         dict set new $inst 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set free_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    foreach name $::eco_touched_nets {
+        dict set free_nets $name 1
+    }
+    set held_nets {}
+    foreach net [[db_block] getNets] {
+        if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
     }
     set held {}
     set locked {}
@@ -457,6 +475,9 @@ proc eco_repair {new_cells hook} {
         }
     }
     run_hook $hook
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
     foreach inst $held {
         $inst setDoNotTouch 0
     }
