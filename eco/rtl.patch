@@ -157,7 +157,7 @@ diff -ruN a/rtl/kb_tile.sv b/rtl/kb_tile.sv
        .key_valid         (key_valid[lane*SEGMENTS +: SEGMENTS])
 diff -ruN a/rtl/kb_tile_regs.sv b/rtl/kb_tile_regs.sv
 --- a/rtl/kb_tile_regs.sv	2026-12-27 01:58:57.353136473 +0000
-+++ b/rtl/kb_tile_regs.sv	2026-12-27 02:09:21.594778000 +0000
++++ b/rtl/kb_tile_regs.sv	2026-12-27 04:12:19.497016603 +0000
 @@ -38,7 +38,12 @@
    input  logic [LANES-1:0] map_error,
    input  logic [LANES-1:0] profile_error,
@@ -251,7 +251,7 @@ diff -ruN a/rtl/kb_tile_regs.sv b/rtl/kb_tile_regs.sv
      if (read_range_b)
        read_data_b = range_word_b[31:0];
      if (read_port_class_b)
-@@ -376,4 +398,184 @@
+@@ -376,4 +398,198 @@
      end
    end
  
@@ -332,13 +332,19 @@ diff -ruN a/rtl/kb_tile_regs.sv b/rtl/kb_tile_regs.sv
 +    end
 +  end
 +
-+  // stage E: the winning error and the clearing writes. The read errors are
-+  // registered as they are, since their parity trees leave no time for more.
++  // stage E: the winning error and the clearing writes. The read words'
++  // parity comes straight off their trees and is qualified by the read after
++  // the register, since the trees leave no time for more.
 +  logic lookup_error_e;
-+  logic [LANES-1:0] map_read_error_e;
-+  logic [LANES-1:0] profile_read_error_e;
-+  logic range_read_error_e;
-+  logic port_class_read_error_e;
++  logic [LANES-1:0] map_read_bad_e;
++  logic [LANES-1:0] profile_read_bad_e;
++  logic range_read_bad_e;
++  logic port_class_read_bad_e;
++  logic [LANES-1:0] read_map_e;
++  logic [LANES-1:0] read_profile_e;
++  logic read_range_e;
++  logic read_port_class_e;
++  logic read_error_e;
 +  logic error_e;
 +  logic [1:0] error_table_e;
 +  logic [1:0] error_lane_e;
@@ -354,10 +360,10 @@ diff -ruN a/rtl/kb_tile_regs.sv b/rtl/kb_tile_regs.sv
 +  always_ff @(posedge clk) begin
 +    if (local_reset) begin
 +      lookup_error_e <= 1'b0;
-+      map_read_error_e <= '0;
-+      profile_read_error_e <= '0;
-+      range_read_error_e <= 1'b0;
-+      port_class_read_error_e <= 1'b0;
++      read_map_e <= '0;
++      read_profile_e <= '0;
++      read_range_e <= 1'b0;
++      read_port_class_e <= 1'b0;
 +      clear_location_e <= 1'b0;
 +      clear_map_e <= '0;
 +      clear_profile_e <= '0;
@@ -365,10 +371,10 @@ diff -ruN a/rtl/kb_tile_regs.sv b/rtl/kb_tile_regs.sv
 +      clear_port_class_e <= 1'b0;
 +    end else begin
 +      lookup_error_e <= lookup_error;
-+      map_read_error_e <= map_read_error;
-+      profile_read_error_e <= profile_read_error;
-+      range_read_error_e <= range_read_error;
-+      port_class_read_error_e <= port_class_read_error;
++      read_map_e <= read_map_b;
++      read_profile_e <= read_profile_b;
++      read_range_e <= read_range_b;
++      read_port_class_e <= read_port_class_b;
 +      clear_location_e <= write_request & select_location & wdata_a[31];
 +      clear_map_e <= clear_map;
 +      clear_profile_e <= clear_profile;
@@ -383,9 +389,17 @@ diff -ruN a/rtl/kb_tile_regs.sv b/rtl/kb_tile_regs.sv
 +    error_source_e <= ~lookup_error;
 +    error_word_e <= lookup_error ? lookup_word : read_word;
 +    range_word_e <= range_word;
++    for (int lane = 0; lane < LANES; lane++) begin
++      map_read_bad_e[lane] <= ~^map_word_b[lane];
++      profile_read_bad_e[lane] <= ~^profile_entry_b[lane];
++    end
++    range_read_bad_e <= ~^range_word_b;
++    port_class_read_bad_e <= ~^port_class_word_b;
 +  end
 +
-+  assign error_e = lookup_error_e | (|map_read_error_e) | (|profile_read_error_e) | range_read_error_e | port_class_read_error_e;
++  assign read_error_e = (|(read_map_e & map_read_bad_e)) | (|(read_profile_e & profile_read_bad_e))
++      | (read_range_e & range_read_bad_e) | (read_port_class_e & port_class_read_bad_e);
++  assign error_e = lookup_error_e | read_error_e;
 +
 +  // capture, with a clear matched against the held table and lane
 +  logic location_status_clear;
