@@ -231,8 +231,9 @@ review, by reading, against the released specification and RTL. Runs named
        traffic; ``location`` runs: every way of clearing, and a clear meeting
        an error one edge before, at and after the clear's edge
 
-Smaller points folded into the plan: the error bits are registered once
-before the capture, since the parity paths were the tile's worst; valid
+Smaller points folded into the plan: the error bits, and the read words'
+parity, are registered once before the capture, since the parity paths were
+the tile's worst; valid
 has its own read path; a clear zeroes every field; and the ECO's
 configuration lists the cells that it removes and the new clock sinks in
 its table of frozen items.

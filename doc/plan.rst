@@ -566,25 +566,27 @@ until its parity check at stage C. Revision 1.1 adds:
   registers in the next cycle;
 * ``addr[5:2]`` of a read kept to stage C (``read_index_b``);
 * a stage E in the register unit: the lookup errors' winner (table, lane,
-  word), the lowest range word, each read error bit as it comes off its
-  parity tree, and the clearing writes, all registered once;
+  word), the lowest range word, the parity of each read word as it comes
+  off its tree with the read that qualifies it, and the clearing writes,
+  all registered once;
 * the capture register beside STATUS, with its own read path for the valid
   bit, since control-space reads returned zero in bits 31:30.
 
 Stage E keeps every new gate off the parity trees. The first trial placed a
 priority encoder and the winner's multiplexer after the range and read
-parity trees, and missed setup by 193 ps. With the raw error bits registered
-the location follows STATUS by one cycle, and the clears are delayed with
+parity trees, and missed setup by 193 ps, and even one qualifying gate after
+the profile parity tree missed by 1.9 ps (run r28). With the raw parity
+registered the location follows STATUS by one cycle, and the clears are delayed with
 them so that a clear meets an error exactly as at STATUS. From a header
 sampled into the tile (S1), the location is loaded 4 edges later for class
 map, range and port class errors and 5 edges later for a profile error. A
 register read's location comes one edge after its ``cfg_ack``.
 
-The change adds 90 flip-flops to each tile, against about 55 planned: the 16
-range error bits take 12 more than a 4-bit word at S3, and the 8 read error
-bits and 9 delayed clears take the rest. They join the tile's chains, which
-had 106 free positions (24 chains of 396 and 2 of 395), so chains now hold
-up to 400 flip-flops with no new scan port. The top changes only the
+The change adds 98 flip-flops to each tile, against about 55 planned: the 16
+range error bits take 12 more than a 4-bit word at S3, and the 8 read parity
+bits with their 8 qualifiers and the 9 delayed clears take the rest. They
+join the tile's chains, which had 106 free positions (24 chains of 396 and 2
+of 395), so chains now hold up to 400 flip-flops with no new scan port. The top changes only the
 decode of ``ID`` bit 4.
 
 The ECO at each level
@@ -611,13 +613,15 @@ routed database and works in these steps:
    (the core clock or the lookup clock), and joins the chain where it adds
    the least wire, between two flip-flops of a chain with room.
 #. Repair sizes up and buffers the patch's cells and nets, with every
-   released cell held in size and place, first on placement estimates and
-   then on extracted wires after the route.
+   released cell held in size and place and every released net that no new
+   cell touches held unbuffered, first on placement estimates and then on
+   extracted wires after the route. The scan enable's tree is repaired with
+   its constant lifted, as in the flow's route stage.
 #. Only the nets whose pins changed lose their wires, and the router takes
    them again. The fillers go back in, and the final views are written as
    the flow's final stage writes them.
 
-The tile's ECO adds 90 registers and 284 cells of logic to the released
+The tile's ECO adds 98 registers and 277 cells of logic to the released
 database and sweeps 30 cells of the old read-word cones. The top's adds 6
 cells and sweeps 6. Equivalence of each level's ECO netlist with the
 patched RTL, and each revision's own sign-off configuration, check the
