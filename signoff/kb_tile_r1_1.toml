@@ -62,11 +62,11 @@ start = "build/kb_tile/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "_34226_", "_34227_", "_34229_", "_34230_", "_34231_", "_34232_", "_34233_", "_34234_", "_37685_", "_37690_", "_37691_", "_37694_", "_37697_", "_37700_", "_37701_", "_37702_", "_37708_", "_37709_", "_37713_", "_37717_", "_37718_", "_37719_", "_37723_", "_37724_", "_37725_", "_37779_", "_37780_", "_37782_", "_37788_", "_37790_",
-  "u_regs.clear_location_e*", "u_regs.clear_map_e*", "u_regs.clear_port_class_e*", "u_regs.clear_profile_e*", "u_regs.clear_range_e*", "u_regs.error_lane_e*", "u_regs.error_source_e*", "u_regs.error_table_e*", "u_regs.error_word_e*", "u_regs.location_lane*", "u_regs.location_source*", "u_regs.location_table*", "u_regs.location_valid*", "u_regs.location_valid_b*", "u_regs.location_word*", "u_regs.lookup_error_e*", "u_regs.map_read_error_e*", "u_regs.port_class_read_error_e*", "u_regs.profile_read_error_e*", "u_regs.range_read_error_e*", "u_regs.range_word_e*", "u_regs.read_index_b*", "u_shared.class2*", "u_shared.class3*", "u_shared.port2*", "u_shared.port3*", "u_shared.range_bad3*",
+  "u_regs.clear_location_e*", "u_regs.clear_map_e*", "u_regs.clear_port_class_e*", "u_regs.clear_profile_e*", "u_regs.clear_range_e*", "u_regs.error_lane_e*", "u_regs.error_source_e*", "u_regs.error_table_e*", "u_regs.error_word_e*", "u_regs.location_lane*", "u_regs.location_source*", "u_regs.location_table*", "u_regs.location_valid*", "u_regs.location_valid_b*", "u_regs.location_word*", "u_regs.lookup_error_e*", "u_regs.map_read_bad_e*", "u_regs.port_class_read_bad_e*", "u_regs.profile_read_bad_e*", "u_regs.range_read_bad_e*", "u_regs.range_word_e*", "u_regs.read_index_b*", "u_regs.read_map_e*", "u_regs.read_port_class_e*", "u_regs.read_profile_e*", "u_regs.read_range_e*", "u_shared.class2*", "u_shared.class3*", "u_shared.port2*", "u_shared.port3*", "u_shared.range_bad3*",
 ]
 reason = "the ECO sweeps the old cones of the register read word's changed bits and clocks the error location's new registers from the nearest leaves"
 
-# Goals of the ECO, set from the patch's synthesis: 90 registers and 284
+# Goals of the ECO, set from the patch's synthesis: 98 registers and 277
 # cells of new logic, with up to half as many again for repair; no cell of
 # the release moved or resized; the 30 cells of the old cones removed; and
 # nets rerouted within three times the 800 or so nets whose pins the patch
