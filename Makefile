@@ -686,7 +686,7 @@ kb_top_ECO_CHANGED := u_core_regs.read_data[4]*
 kb_tile_R11_BLOCK_VIEWS :=
 kb_top_R11_BLOCK_VIEWS := $(addprefix $(R11)/kb_tile/abstract/kb_tile,.lef _slow.lib _fast.lib _typical.lib)
 kb_top_R11_BLOCK_GDS := $(R11)/kb_tile/final.gds
-ECO_STAGE_FILES = scripts/eco_patch.py flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/common.tcl flow/lib/report.tcl \
+ECO_STAGE_FILES = scripts/eco_patch.py flow/lib/eco.tcl flow/lib/eco_report.tcl flow/$(1)/eco.tcl flow/lib/common.tcl flow/lib/report.tcl \
   flow/lib/clock_report.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
   $(PNR_HOOKS)/eco_repair_design.tcl $(PNR_HOOKS)/eco_repair.tcl $(PNR_HOOKS)/eco_routed_repair.tcl
 
@@ -701,6 +701,8 @@ $(R11)/$(1)/final.odb: $(R11)/$(1)/eco.inputs
 	$$(call timed,r1_1/$(1),eco,BLOCK=$(1) BUILD_DIR=$(R11)/$(1) FLOW_DIR=flow/$(1) SDC_FILE=$$($(1)_SDC) \
 	  ECO_START=$(BUILD)/$(1)/final.odb ECO_PATCH=$(R11)/$(1)/eco_patch.tcl ECO_CHAINS=$(BUILD)/$(1)/scan_chains.txt \
 	  $$(PNR_RUN) flow/$(1)/eco.tcl)
+	$$(call timed,r1_1/$(1),eco_report,BLOCK=$(1) BUILD_DIR=$(R11)/$(1) FLOW_DIR=flow/$(1) SDC_FILE=$$($(1)_SDC) \
+	  $$(PNR_RUN) flow/lib/eco_report.tcl)
 
 $(R11)/$(1)/abstract/$(1).lef: $(R11)/$(1)/final.odb flow/lib/abstract.tcl flow/$(1)/abstract.tcl
 	$$(call timed,r1_1/$(1),abstract_tt,BLOCK=$(1) BUILD_DIR=$(R11)/$(1) FLOW_DIR=flow/$(1) CORNER=TT VIEW_SDC=$$($(1)_VIEW_SDC) $$(PNR_RUN) flow/lib/abstract.tcl)

@@ -551,7 +551,9 @@ proc eco_patch_logic {patch chains new_chains} {
 }
 
 # Changed nets routed, repaired on extracted wires, filled, checked, and the
-# level's final views written as the flow's final stage writes them
+# level's final views written as the flow's final stage writes them; the
+# routed summary is read afterwards in a session of its own
+# (flow/lib/eco_report.tcl)
 proc eco_finish {} {
     set rerouted [eco_unroute $::eco_touched_nets]
     global_route -end_incremental
@@ -573,10 +575,10 @@ proc eco_finish {} {
     write_spef $::build/final.spef
     read_spef $::build/final.spef
 
-    report_placement route SS
-    add_to_summary route [concat [list [format "%-28s %d" "nets rerouted by the ECO" $rerouted] \
-        [format "%-28s %d" "router DRC after fill" $drc_count]] [report_clock_tree route {SS FF}]]
-    puts [read_file $::reports/route_summary.rpt]
+    set out [open $::reports/eco_checks.rpt w]
+    puts $out [format "%-28s %d" "nets rerouted by the ECO" $rerouted]
+    puts $out [format "%-28s %d" "router DRC after fill" $drc_count]
+    close $out
     if {$drc_count > 0} {
         error "eco: $drc_count router DRC violations on the filled layout"
     }
