@@ -3,11 +3,13 @@ r28: revision 1.1 as an ECO at both levels
 
 The ECO of each level starts from its released routed database (tile DEF
 ``cfe11844...``, top DEF ``9ae9e5f3...``), as ``doc/plan.rst`` (Revision
-1.1, The ECO at each level) describes. Both were built with ``make r1_1``
-at 8 threads, the tile's in 1 min 38 s and the top's in 5 min 33 s, and
-each level's ECO netlist was proved equal to the patched RTL by ``make
-r1_1-tile-equiv`` and ``make r1_1-top-equiv`` (``EQUIVALENT (exit 0)``, 23
-s and 8 s of proof).
+1.1, The ECO at each level) describes. ``make r1_1`` at 8 threads builds the
+tile's in about 2 minutes and the top's in about 6, and each level's ECO
+netlist is proved equal to the patched RTL by ``make r1_1-tile-equiv`` and
+``make r1_1-top-equiv`` (``EQUIVALENT (exit 0)``). This record covers the
+trials and the final ECO of commit 9f2e769, whose tile DEF (``b186bf52...``)
+is the one that r30 signed off; ``make r1_1-tile`` on that commit wrote it
+again bit for bit.
 
 Trials at the tile
 ------------------
@@ -40,7 +42,15 @@ more on extracted wires after the route, with the released cells still held
 +13.8 ps once the routed repair aimed at the release's own worst flow slack
 (12.9 ps).
 
-Two faults of the ECO script were found on the way. The routed repair's
+Three more faults were found by the runs that followed. The tile's whole
+run (r29) failed on the slew of new scan enable pins, and showed that
+repair had buffered a released input path; holding the released nets then
+left the read parity path 1.9 ps short, which the RTL patch mended at its
+cause (r29). And the ECO's own session read the top's output ports 17 ps
+short of a fresh session on the same database, so the routed summary is now
+read in a session of its own (``flow/lib/eco_report.tcl``).
+
+Two faults of the ECO script were found before the whole runs. The routed repair's
 own legalization moved 10 released cells, which the frozen check caught,
 so the held cells are now locked as well as ``dont_touch``. And the first
 equivalence run failed on ``cfg_rdata[5]``: the release's repair had rebuilt
@@ -52,11 +62,13 @@ Before and after
 ----------------
 
 Flow figures from each level's route summary (layout tool, its own
-extraction); the frozen figures from ``signoff run ... --only frozen``.
-Overflow is the global route's, measured afresh on each final database
-with the level's layers and reserve (``scripts/route_overflow.tcl``); the
-release's own flow figure of 372 and 5 tracks came from its route stage,
-before detailed routing, and is not the same measure.
+extraction, read in a fresh session); the frozen figures from the whole
+runs (r30 for the tile, r31 for the top's first ECO, whose logic is the
+same). Overflow is the global route's, measured afresh on each final
+database with the level's layers and reserve
+(``scripts/route_overflow.tcl``); the release's own flow figures of 372
+and 5 tracks came from its route stage, before detailed routing, and are
+not the same measure.
 
 .. list-table::
    :header-rows: 1
@@ -68,29 +80,29 @@ before detailed routing, and is not the same measure.
      - top 1.1
    * - registers added, cells of logic added (patch)
      -
-     - 90, 284
+     - 98, 277
      -
      - 0, 6
    * - cells added, removed, resized, moved (frozen check)
      -
-     - 470, 30, 0, 0
+     - 429, 30, 0, 0
      -
      - 30, 6, 0, 0
-   * - nets rerouted (frozen check)
+   * - nets rerouted: by the ECO, and counted by the frozen check
      -
-     - see the sign-off run
+     - 734, 2,245
      -
-     - 86
+     - 20, 86
    * - cells without taps
      - 40,790
-     - 41,233
+     - 41,189
      - 62,097
-     - 62,121
+     - 62,099
    * - flip-flops
      - 10,294
-     - 10,384
-     -
-     -
+     - 10,392
+     - 10,921
+     - 10,921
    * - utilization
      - 58.7 %
      - 59.2 %
@@ -98,19 +110,19 @@ before detailed routing, and is not the same measure.
      -
    * - setup WNS at SS, flow
      - +12.9 ps
-     - +13.8 ps
+     - +12.1 ps
      - +8.8 ps
      - +8.8 ps
    * - setup WNS at FF, flow
      - +136.3 ps
-     - +131.7 ps
+     - +136.0 ps
      - +162.7 ps
      - +162.7 ps
    * - hold WNS at SS, flow
      - +26.5 ps
      - +26.5 ps
      - +31.9 ps
-     - +32.2 ps
+     - +32.3 ps
    * - hold WNS at FF, flow
      - +8.3 ps
      - +8.3 ps
@@ -118,7 +130,7 @@ before detailed routing, and is not the same measure.
      - +16.0 ps
    * - clock skew at SS, flow
      - 19.3 ps
-     - 18.7 ps
+     - 21.7 ps
      - 25.8 ps
      - 25.8 ps
    * - global-route overflow, afresh
@@ -137,8 +149,9 @@ before detailed routing, and is not the same measure.
      - 11.9 %
      - 11.9 %
 
-The worst slack of every corner holds or improves at both levels. Below it,
-endpoint by endpoint at the tile (flow timing on each final database), 122
+The worst slack of each corner in the flow moves by under 1 ps at both
+levels. Below it, endpoint by endpoint at the tile (flow timing on the ECO
+of commit a218efb, before repair was held to the patch's nets), 122
 of the 21,478 released setup endpoints lose more than 2 ps and end under
 40 ps. They lie on the register read path that the patch changes
 (``register_word_b``, ``cfg_rdata``), on the read parity trees that now
@@ -150,7 +163,7 @@ release's worst. At FF, 93 hold endpoints lose more than 2 ps, 67 of them
 scan inputs whose chain neighbour is now a new register; the least keeps
 +12.6 ps (``u_shared.hits4[10]/SI``, from +16.6 ps).
 
-The tile's chains now hold 396 to 400 flip-flops (90 of the 106 free
+The tile's chains now hold up to 400 flip-flops (98 of the 106 free
 positions are taken), and ``make r1_1-scan-shift`` shifts a sequence through
 all 26 of the tile's chains and all 237 of the top's. ``make
 r1_1-check-floorplan`` passes at both levels on the final DEFs (15 and 16
