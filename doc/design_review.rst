@@ -180,9 +180,10 @@ Revision 1.1
 ------------
 
 The plan's section for revision 1.1 (ERROR_LOCATION, as an ECO) had one
-review, by reading, against the released specification and RTL. Runs named
-``location`` are the tile bench's (``tb/kb_tile_tb.sv`` as patched in
-``eco/``), the others the top bench's.
+review, by reading, against the released specification and RTL. Both
+benches, as patched in ``eco/``, have a ``location`` run: the tile bench's
+drives one tile at its ports, the top bench's all eight tiles through the
+register port.
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +206,12 @@ review, by reading, against the released specification and RTL. Runs named
      - The class and port are carried through S2 and S3 beside the reads,
        the range unit registers its 16 word errors at S3 and the lowest is
        taken, and the register unit keeps ``addr[5:2]`` to stage C.
-     - ``location`` runs: every table and lane from a lookup, with other
-       classes, ports and entries in the neighbouring headers and one to
-       three bad range words, and every table from a register read with
-       ``cfg_addr`` changed right after the request cycle; each checks the
-       word captured
+     - tile bench ``location`` runs: every table and lane from a lookup,
+       with other classes, ports and entries in the neighbouring headers and
+       one to three bad range words, and every table from a register read
+       with ``cfg_addr`` changed right after the request cycle; top bench
+       ``location`` run: the bad header between good headers of other
+       classes and ports, in all eight tiles; each checks the word captured
    * - E2
      - A broadcast write to RANGE word 2 (0xF042) reaches every tile as a
        plain write to 0x042, because the tile sees only ``cfg_addr[11:0]``,
@@ -218,8 +220,9 @@ review, by reading, against the released specification and RTL. Runs named
      - A broadcast write to 0x003 with bit 31 set clears every tile's
        location. Other broadcast writes act on it only as they act on
        STATUS.
-     - top bench: locations captured in several tiles, a broadcast write to
-       0x003 and one to another register
+     - top bench ``location`` run: locations captured in all eight tiles, a
+       broadcast write to 0x003 with bit 31, and broadcast writes that must
+       not clear
    * - E3
      - Bring-up forces a port class parity error, rewrites the word and
        clears STATUS. The location stays valid, so a later class map error in
@@ -227,9 +230,12 @@ review, by reading, against the released specification and RTL. Runs named
      - minor
      - A STATUS write that clears the captured table's and lane's bit clears
        the location too, and an error in the same cycle is captured.
-     - top bench: the bring-up sequence followed by a class map error in
-       traffic; ``location`` runs: every way of clearing, and a clear meeting
-       an error one edge before, at and after the clear's edge
+     - top bench ``location`` run: the bring-up sequence (a forced port
+       class error in all eight tiles, the word rewritten, STATUS cleared)
+       followed by a class map error in traffic, and a clear meeting an
+       error swept over 11 offsets; tile bench ``location`` runs: every way
+       of clearing, and a clear meeting an error one edge before, at and
+       after the clear's edge
 
 Smaller points folded into the plan: the error bits, and the read words'
 parity, are registered once before the capture, since the parity paths were

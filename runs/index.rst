@@ -274,3 +274,70 @@ empty until a level is routed.
      - 0
      - 7,253
      - `r25 <r25_tile_grid_variant.rst>`_
+   * - r26
+     - both
+     - release 1.0 rebuilt from a clean clone of f38d5ce: the same DEFs
+       (tile ``cfe11844...``, top ``9ae9e5f3...``), 1,299 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r26 <r26_release_rebuild.rst>`_
+   * - r27
+     - kb_top
+     - flat timing judges the port budgets from the sign-off's reference, on
+       release 1.0: key outputs +71.71 ps at SS (was -15.08 for
+       information), header inputs +8.94 ps
+     - 11.63
+     - 0
+     - 8.33 (FF)
+     -
+     -
+     -
+     - `r27 <r27_flat_port_reference.rst>`_
+   * - r28
+     - both
+     - revision 1.1's ECO on the released databases, its trials and
+       before-and-after figures (tile flow +12.1 ps, top +8.8 ps at SS)
+     - 12.1 / 8.8
+     - 0
+     - 8.3 / 16.0 (FF)
+     - 0 / 0 (afresh)
+     - 0 / 0
+     - 7,299 (tile)
+     - `r28 <r28_eco.rst>`_
+   * - r29
+     - kb_tile
+     - revision 1.1's first whole run: fails electrical (12 new scan enable
+       pins at 426 ps of slew, limit 320); setup at FF 3.6 ps short of the
+       release through a repair buffer on a released net
+     - 22.8
+     - 0
+     - 8.2 (FF)
+     -
+     - 0
+     - 7,301
+     - `r29 <r29_tile_signoff_first.rst>`_
+   * - r30
+     - kb_tile
+     - revision 1.1: ``SIGNOFF PASS kb_tile_r1_1`` (28 checks), recorded
+     - 22.5
+     - 0
+     - 7.8 (FF)
+     -
+     - 0
+     - 7,299
+     - `r30 <r30_tile_signoff.rst>`_
+   * - r31
+     - kb_top
+     - revision 1.1's whole run on the tile of r29, stopped after 14 checks
+       had passed (frozen included); nothing recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r31 <r31_top_signoff_partial.rst>`_
