@@ -341,3 +341,16 @@ empty until a level is routed.
      -
      -
      - `r31 <r31_top_signoff_partial.rst>`_
+   * - r32
+     - both
+     - the project's own checks on revision 1.1's final layouts: equivalence,
+       flat timing, scan shift, four-state, workload, slack and floorplan
+       pass; the header boundary's hold falls by up to 9.6 ps (SS) and
+       3.5 ps (FF)
+     - 11.62 (flat)
+     - 0
+     - 8.29 (FF, flat)
+     -
+     -
+     -
+     - `r32 <r32_own_checks.rst>`_
