@@ -34,7 +34,8 @@ run() {
 # Release 1.0's RTL and benches are locked, so its configurations run the
 # lock, design and bench checks alone. Revision 1.1's patched sources get
 # coverage and mutants as well. They run beside the layout flow, on their
-# own cores.
+# own cores, once the patched copy of the sources is made.
+run r1_1_sources make r1_1-sources
 (
   for config in kb_top_r1_1 kb_tile_r1_1; do
     signoff run signoff/$config.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_${config}_function \
@@ -59,14 +60,15 @@ run tile_early signoff run signoff/kb_tile.toml --early build/kb_tile/place.def
 run top_early signoff run signoff/kb_top.toml --early build/kb_top/place.def
 
 # Revision 1.1: the ECO at each level, its netlists against the patched RTL,
-# and the project's own checks on its layouts
+# and the project's own checks on its layouts. The floorplan check of the
+# routed layouts reads every wire of the top, about six minutes, so it runs
+# in make signoff and not here.
 run r1_1_tile_eco make build/r1_1/kb_tile/final.odb build/r1_1/kb_tile/abstract/kb_tile.lef THREADS="$threads"
 run r1_1_top_eco make build/r1_1/kb_top/final.odb THREADS="$threads"
 run r1_1_tile_equiv make r1_1-tile-equiv THREADS="$threads"
 run r1_1_top_equiv make r1_1-top-equiv THREADS="$threads"
 run r1_1_flat_timing make r1_1-flat-timing THREADS="$threads"
 run r1_1_slack make r1_1-slack
-run r1_1_floorplan make r1_1-check-floorplan
 run r1_1_scan_shift make r1_1-scan-shift THREADS="$threads"
 run r1_1_fourstate make r1_1-fourstate THREADS="$threads"
 run r1_1_workload make r1_1-workload THREADS="$threads"
