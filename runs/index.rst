@@ -354,3 +354,15 @@ empty until a level is routed.
      -
      -
      - `r32 <r32_own_checks.rst>`_
+   * - r33
+     - both
+     - CI rehearsal in a clean clone (release 1.0's DEFs rebuilt exactly;
+       23 passed on the second round, 1,986 s), and ``SIGNOFF PASS
+       kb_tile_r1_1_slow_power`` at SS (VDD 0.462 %, VSS 0.505 %)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r33 <r33_ci_and_slow_corner.rst>`_
