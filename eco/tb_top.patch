@@ -1,5 +1,5 @@
---- a/tb/kb_tb.sv	2026-12-27 02:01:56.664961957 +0000
-+++ b/tb/kb_tb.sv	2026-12-27 03:28:20.572833742 +0000
+--- a/tb/kb_tb.sv
++++ b/tb/kb_tb.sv
 @@ -82,6 +82,25 @@
    logic [15:0] sb_must[DEPTH][ALTERNATIVES][TILES];
    logic [15:0] sb_may[DEPTH][TILES];
@@ -208,7 +208,7 @@
    endtask
  
    task automatic run_parity();
-@@ -1624,6 +1738,316 @@
+@@ -1624,6 +1738,350 @@
          reset_during_transfer(kind, offset);
    endtask
  
@@ -365,6 +365,39 @@
 +      fail($sformatf("the clear sweep did not cross the clear: %0d events survived it, %0d were cleared", survived, cleared));
 +  endtask
 +
++  // Register reads of class map words with the enable bit set, in every tile
++  // and lane: the good words leave the location clear, and each bad word is
++  // captured with its own lane and word
++  localparam int LOC_READ_GOOD_CLASS = 34;
++  localparam int LOC_READ_BAD_CLASS = 47;
++
++  task automatic location_map_reads();
++    for (int l = 0; l < LANES; l++)
++      reg_write(tile_address(ALL, map_offset(l, LOC_READ_GOOD_CLASS + l)), 32'h10 | (l + 3));
++    reg_write(tile_address(ALL, ADDR_CONTROL), 32'h100 | ((1 << LANES) - 1));
++    for (int l = 0; l < LANES; l++)
++      reg_write(tile_address(ALL, map_offset(l, LOC_READ_BAD_CLASS + l)), 32'h10 | (2 * l + 8));
++    reg_write(tile_address(ALL, ADDR_CONTROL), (1 << LANES) - 1);
++
++    for (int tile = 0; tile < TILES; tile++) begin
++      for (int l = 0; l < LANES; l++)
++        reg_check(tile_address(tile, map_offset(l, LOC_READ_GOOD_CLASS + l)));
++      check_location(tile, 32'd0, "register reads of good class map words");
++    end
++    // Clear a false capture so that it cannot hide a missed one below
++    clear_locations(ALL);
++
++    for (int l = 0; l < LANES; l++) begin
++      for (int tile = 0; tile < TILES; tile++) begin
++        reg_check(tile_address(tile, map_offset(l, LOC_READ_BAD_CLASS + l)));
++        check_location(tile, location_value(LOCATION_CLASS_MAP, l, 1'b1, LOC_READ_BAD_CLASS + l),
++                       $sformatf("register read of a bad class map word of lane %0d", l));
++      end
++      reg_write(tile_address(ALL, ADDR_STATUS), 32'(1 << l));
++    end
++    check_location(rng.below(TILES), 32'd0, "STATUS write of the class map bit of the last lane");
++  endtask
++
 +  task automatic run_location();
 +    int t;
 +    int u;
@@ -508,6 +541,7 @@
 +    reg_check(tile_address(ALL, ADDR_ERROR_LOCATION));
 +    clear_locations(ALL);
 +    check_location_all(32'd0, "broadcast clear");
++    location_map_reads();
 +
 +    // A clear meeting an event, at the offsets around the write
 +    location_clear_sweep(t, 4, 14);
@@ -525,7 +559,7 @@
    task automatic read_plusargs();
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1635,6 +2059,16 @@
+@@ -1635,6 +2093,16 @@
      reg_phase_ns = 1.013 + 0.097 * (seed % 11);
    endtask
  
@@ -542,7 +576,7 @@
    initial begin : main
      read_plusargs();
      rng = new(seed);
-@@ -1661,6 +2095,9 @@
+@@ -1661,6 +2129,9 @@
        run_reg_clock();
      join_none
      initial_reset();
@@ -552,7 +586,7 @@
  
      watchdog_ns = test_name == "workload" ? 32000.0 : 12000.0;
      fork
-@@ -1679,6 +2116,10 @@
+@@ -1679,6 +2150,10 @@
        "reset_traffic": run_reset_traffic();
        "reset_min": run_reset_min();
        "reset_transfer": run_reset_transfer();
