@@ -25,8 +25,12 @@ mutants 29 of 30 and 20 of 20 in control; its tile: coverage 100 % of 340
 lines and 116 branches, mutants 30 of 30 and 20 of 20). The draw on the
 final RTL left one survivor at the top (21, ``u_tile5.u_regs.map_word_b[16]``
 stuck at 0 in the parity that stage E registers for a class map read of
-lane 2), which the bars allow and which gets a better test (``location``
-run). A clean CI run is about the first round's flow part plus the ECO,
+lane 2), which the bars allow. The top bench's ``location`` run now reads a
+good and a bad class map word with the enable bit set in every tile and
+lane, which catches it: ``--only lock,design,bench,coverage,mutants`` then
+gave 30 of 30 and 20 of 20, coverage 100 %, and the 10 runs took 37.7 s
+together. A hand edit that drops that bit from lane 2's read parity makes
+the run fail in every tile. A clean CI run is about the first round's flow part plus the ECO,
 about 45 minutes on a quiet machine, over the 30 minutes aimed at; the
 routed floorplan check (about six minutes on the top) was moved to ``make
 signoff`` for that reason, and the rest stays, since the ECO, its
