@@ -357,8 +357,9 @@ empty until a level is routed.
    * - r33
      - both
      - CI rehearsal in a clean clone (release 1.0's DEFs rebuilt exactly;
-       23 passed on the second round, 1,986 s), and ``SIGNOFF PASS
-       kb_tile_r1_1_slow_power`` at SS (VDD 0.462 %, VSS 0.505 %)
+       23 passed on the second round, 1,986 s), ``SIGNOFF PASS
+       kb_tile_r1_1_slow_power`` at SS (VDD 0.462 %, VSS 0.505 %) and
+       ``SIGNOFF PASS kb_tile_slow_power`` (release 1.0), both recorded
      -
      -
      -

@@ -64,3 +64,24 @@ tile of r30, 58 minutes beside the CI rehearsal:
 
 Its rows ``kb_tile_r1_1_slow_power`` are in ``runs/signoff.csv``, so its
 record check compares from now on.
+
+Release 1.0's tile at the slow corner
+-------------------------------------
+
+Release 1.0's slow-corner configuration of the tile had failed only its
+record check, for want of a row (r24). ``signoff run
+signoff/kb_tile_slow_power.toml -j 3 --record`` ran on release 1.0's tile
+(DEF ``cfe11844...``) in the clean clone of r26, in 1 h 49 min beside the
+other runs, and recorded its rows:
+
+::
+
+   PASS  ir           2 of 2 items passed, 5939 s
+   PASS  mutants      2 of 2 items passed, 6528 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kb_tile_slow_power: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures are r24's: 28.18 mW at SS, drop VDD 0.461 % and VSS 0.515 %.
+The top's slow-corner configurations of both revisions have not run with
+``--record``; release 1.0's needs the top's whole run at SS (about four and
+a half hours), and revision 1.1's waits for the top's whole run.
