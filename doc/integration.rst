@@ -653,7 +653,8 @@ they were run one by one, and the release run r23 ran them all again in
      - r21, and the CI run of bd85b96
    * - the flow's own slack
      - ``scripts/check_slack.py``
-     - no negative slack at either level's last stage, and
+     - no negative setup or hold slack at any corner that either level's
+       last stage reports (SS and FF once the clock tree is built), and
        ``signoff/pending`` is empty
      - r21, and the CI run of bd85b96
    * - floorplan and scan targets

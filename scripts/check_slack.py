@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
-"""Holds the last layout stage of each level to zero negative slack and no
-unconstrained endpoint, unless signoff/pending lists the miss under the key
-LEVEL.STAGE.setup, LEVEL.STAGE.hold or LEVEL.STAGE.constrained."""
+"""Holds the last layout stage of each level to zero negative slack at every
+corner that its summary reports and no unconstrained endpoint, unless
+signoff/pending lists the miss under the key LEVEL.STAGE.CORNER.setup,
+LEVEL.STAGE.CORNER.hold or LEVEL.STAGE.constrained."""
 
 import re
 import sys
 from pathlib import Path
 
 STAGES = ["route", "cts", "place"]
+
+# Once the clock tree is built the summary gives each corner's slack on lines
+# of its own; before it, only the slow corner's
+TREE_CORNERS = ["SS", "FF"]
 
 
 def pending_keys(path):
@@ -35,6 +40,17 @@ def figure(text, label):
     return float(match.group(1))
 
 
+def corner_slacks(text, stage):
+    if stage == "place":
+        return [("SS", "setup", figure(text, "setup WNS (ps)")),
+                ("SS", "hold", figure(text, "hold WNS (ps, SS)"))]
+    slacks = []
+    for corner in TREE_CORNERS:
+        for check in ["setup", "hold"]:
+            slacks.append((corner, check, figure(text, f"{check} WNS / TNS {corner} (ps)")))
+    return slacks
+
+
 def main(root, levels):
     pending = pending_keys(root / "signoff" / "pending")
     failures = 0
@@ -46,8 +62,7 @@ def main(root, levels):
             continue
         text = summary.read_text()
         try:
-            setup = figure(text, "setup WNS (ps)")
-            hold = figure(text, "hold WNS (ps, SS)")
+            slacks = corner_slacks(text, stage)
         except ValueError as error:
             print(f"FAIL {level}: {summary} is not readable ({error})")
             failures += 1
@@ -59,11 +74,10 @@ def main(root, levels):
             continue
         open_ends = [line for line in check_setup.read_text().splitlines() if line.strip()]
 
-        items = [
-            ("setup", setup < 0, f"setup WNS {setup:.1f} ps"),
-            ("hold", hold < 0, f"hold WNS {hold:.1f} ps"),
-            ("constrained", bool(open_ends), f"{len(open_ends)} lines from check_setup"),
-        ]
+        items = []
+        for corner, check, slack in slacks:
+            items.append((f"{corner}.{check}", slack < 0, f"{check} WNS {slack:.1f} ps at {corner}"))
+        items.append(("constrained", bool(open_ends), f"{len(open_ends)} lines from check_setup"))
         for name, missed, text in items:
             key = f"{level}.{stage}.{name}"
             if not missed:

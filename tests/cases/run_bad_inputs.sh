@@ -32,8 +32,15 @@ expect_failure floorplan_pin_side "FAIL pin_sides" \
   openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # Slack gate: negative setup slack and an open endpoint that the pending list does not name
-expect_failure slack_negative "FAIL kb_tile.place.setup" \
+expect_failure slack_negative "FAIL kb_tile.place.SS.setup" \
   python3 scripts/check_slack.py --root tests/cases/slack_negative kb_tile
+
+# Slack gate: a routed summary with a hold miss at the fast corner alone, and
+# one that lacks the fast corner's lines
+expect_failure slack_hold_fast "FAIL kb_tile.route.FF.hold" \
+  python3 scripts/check_slack.py --root tests/cases/slack_hold_fast kb_tile
+expect_failure slack_no_corner "is not readable (no line 'hold WNS / TNS FF (ps)')" \
+  python3 scripts/check_slack.py --root tests/cases/slack_no_corner kb_tile
 
 # Four-state run: a copy of the RTL with a patch applied, each must fail
 rtl_copy() {
