@@ -61,7 +61,8 @@
       "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_transfer",
-      "+test=location"
+      "+test=location",
+      "+test=back_to_back"
     ]
   },
   "spec": "doc/interface.rst",

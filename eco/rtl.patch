@@ -1,6 +1,6 @@
 diff -ruN a/rtl/kb_core_regs.sv b/rtl/kb_core_regs.sv
---- a/rtl/kb_core_regs.sv	2026-12-27 01:58:57.352649810 +0000
-+++ b/rtl/kb_core_regs.sv	2026-12-27 01:59:19.287815621 +0000
+--- a/rtl/kb_core_regs.sv	2026-12-27 14:53:27.882780659 +0000
++++ b/rtl/kb_core_regs.sv	2026-12-27 14:53:27.891408075 +0000
 @@ -31,7 +31,8 @@
    input  logic [CFG_DATA_BITS-1:0]            bus_rdata
  );
@@ -12,8 +12,8 @@ diff -ruN a/rtl/kb_core_regs.sv b/rtl/kb_core_regs.sv
    localparam logic [3:0] TARGET_TOP = 4'd8;
    localparam logic [3:0] TARGET_ALL = 4'd15;
 diff -ruN a/rtl/kb_lane.sv b/rtl/kb_lane.sv
---- a/rtl/kb_lane.sv	2026-12-27 01:58:57.352775847 +0000
-+++ b/rtl/kb_lane.sv	2026-12-27 01:59:03.531082605 +0000
+--- a/rtl/kb_lane.sv	2026-12-27 14:53:27.882947816 +0000
++++ b/rtl/kb_lane.sv	2026-12-27 14:53:27.891706421 +0000
 @@ -33,6 +33,7 @@
    output logic gate_enable,
    output logic map_error,
@@ -30,9 +30,79 @@ diff -ruN a/rtl/kb_lane.sv b/rtl/kb_lane.sv
  
    // S5: masks, segments, tags
    logic [SLOTS-1:0][CONTAINER_BITS-1:0] fields4;
+diff -ruN a/rtl/kb_reg_front.sv b/rtl/kb_reg_front.sv
+--- a/rtl/kb_reg_front.sv	2026-12-27 14:53:27.883060736 +0000
++++ b/rtl/kb_reg_front.sv	2026-12-27 15:21:00.836712660 +0000
+@@ -1,9 +1,9 @@
+ // Register port front end on reg_clk.
+-// A request is captured into held fields and passed to the core clock as a
+-// level, and the core answers with an acknowledge level and a read data
+-// register that is stable while the acknowledge is high. The front end gives
+-// cfg_ack for one cycle when it sees the acknowledge, drops its request, and
+-// takes nothing more until the core is idle again and out of reset.
++// A request is captured into held fields as soon as the port is idle, and is
++// passed to the core clock as a level once the core is seen idle and out of
++// reset. The core answers with an acknowledge level and a read data register
++// that is stable while the acknowledge is high. The front end gives cfg_ack
++// for one cycle when it sees the acknowledge, and drops its request.
+ module kb_reg_front
+   import kb_pkg::*;
+ (
+@@ -35,7 +35,9 @@
+   logic core_ready;
+   logic ack_seen;
+   logic busy_seen;
++  logic taken;
+   logic start;
++  logic launch;
+ 
+   // crossings from clk
+   kb_sync u_core_reset_sync (
+@@ -56,21 +58,25 @@
+     .q  (busy_seen)
+   );
+ 
+-  // The core's busy level covers the whole of its part of a transfer, and
+-  // its acknowledge can lag it by one edge after the crossing. Waiting for
+-  // both to be low keeps a transfer left over from a register reset from
+-  // acknowledging the next one.
+-  assign start = cfg_req && !request && !cfg_ack && core_ready && !ack_seen && !busy_seen;
++  // A transfer is captured at the first edge after the cfg_ack cycle, while
++  // the core may still show the last one's acknowledge and busy levels.
++  // Waiting for both to be low before raising the request keeps a transfer
++  // left over from a register reset from acknowledging the next one.
++  assign start = cfg_req && !taken && !cfg_ack && core_ready;
++  assign launch = (start || taken) && !request && core_ready && !ack_seen && !busy_seen;
+ 
+   // handshake
+   always_ff @(posedge reg_clk) begin
+     if (!reset_n) begin
++      taken <= 1'b0;
+       request <= 1'b0;
+       cfg_ack <= 1'b0;
+       cfg_rdata <= '0;
+-    end else if (start) begin
+-      request <= 1'b1;
++    end else if (start || launch) begin
++      taken <= 1'b1;
++      request <= launch;
+     end else if (request && ack_seen) begin
++      taken <= 1'b0;
+       request <= 1'b0;
+       cfg_ack <= 1'b1;
+       cfg_rdata <= core_read_data;
+@@ -87,7 +93,7 @@
+       held_addr <= cfg_addr;
+       held_wdata <= cfg_wdata;
+       held_replay <= 1'b0;
+-    end else if (request && !core_ready) begin
++    end else if (taken && !core_ready) begin
+       held_replay <= 1'b1;
+     end
+   end
 diff -ruN a/rtl/kb_shared_lookup.sv b/rtl/kb_shared_lookup.sv
---- a/rtl/kb_shared_lookup.sv	2026-12-27 01:58:57.352916230 +0000
-+++ b/rtl/kb_shared_lookup.sv	2026-12-27 02:07:12.824575561 +0000
+--- a/rtl/kb_shared_lookup.sv	2026-12-27 14:53:27.883117705 +0000
++++ b/rtl/kb_shared_lookup.sv	2026-12-27 14:53:27.891926927 +0000
 @@ -14,6 +14,7 @@
    input  logic valid1,
    input  logic lookup_enable,
@@ -101,8 +171,8 @@ diff -ruN a/rtl/kb_shared_lookup.sv b/rtl/kb_shared_lookup.sv
    // S4: results for the key registers
    always_ff @(posedge lookup_clk) begin
 diff -ruN a/rtl/kb_tile.sv b/rtl/kb_tile.sv
---- a/rtl/kb_tile.sv	2026-12-27 01:58:57.353048959 +0000
-+++ b/rtl/kb_tile.sv	2026-12-27 02:07:12.827031025 +0000
+--- a/rtl/kb_tile.sv	2026-12-27 14:53:27.883288475 +0000
++++ b/rtl/kb_tile.sv	2026-12-27 14:53:27.892129631 +0000
 @@ -85,6 +85,10 @@
    logic [LANES-1:0] profile_error;
    logic range_error;
@@ -156,8 +226,8 @@ diff -ruN a/rtl/kb_tile.sv b/rtl/kb_tile.sv
        .key_tag           (key_tag[lane*LANE_TAG_BITS +: LANE_TAG_BITS]),
        .key_valid         (key_valid[lane*SEGMENTS +: SEGMENTS])
 diff -ruN a/rtl/kb_tile_regs.sv b/rtl/kb_tile_regs.sv
---- a/rtl/kb_tile_regs.sv	2026-12-27 01:58:57.353136473 +0000
-+++ b/rtl/kb_tile_regs.sv	2026-12-27 04:12:19.497016603 +0000
+--- a/rtl/kb_tile_regs.sv	2026-12-27 14:53:27.883537487 +0000
++++ b/rtl/kb_tile_regs.sv	2026-12-27 14:54:05.664015833 +0000
 @@ -38,7 +38,12 @@
    input  logic [LANES-1:0] map_error,
    input  logic [LANES-1:0] profile_error,
@@ -251,7 +321,19 @@ diff -ruN a/rtl/kb_tile_regs.sv b/rtl/kb_tile_regs.sv
      if (read_range_b)
        read_data_b = range_word_b[31:0];
      if (read_port_class_b)
-@@ -376,4 +398,198 @@
+@@ -338,7 +360,10 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    cfg_rdata <= read_data_b;
++    if (local_reset)
++      cfg_rdata <= '0;
++    else
++      cfg_rdata <= read_data_b;
+   end
+ 
+   // STATUS: an event wins over a clearing write in the same cycle
+@@ -376,4 +401,198 @@
      end
    end
  

@@ -18,7 +18,16 @@
    // Design ports
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -91,16 +102,50 @@
+@@ -80,6 +91,8 @@
+   int reset_cycles = RST_MIN_CYCLES;
+   int reset_drive_edge = 0;
+   int resets_posted = 1;
++  // First edge that may sample rst_n low for the next posted reset
++  int reset_sample_edge = -1;
+   int resets_done = 0;
+ 
+   // Scoreboard, one slot for each header edge still in the pipeline
+@@ -91,16 +104,50 @@
    lane_key_t sb_key[DEPTH][ALTERNATIVES][MAX_LANES];
    logic [15:0] sb_must[DEPTH][ALTERNATIVES];
    logic [15:0] sb_may[DEPTH];
@@ -69,7 +78,7 @@
    // Register port
    typedef enum int {PORT_IDLE, PORT_CAPTURED, PORT_IGNORED, PORT_EITHER} port_state_t;
    port_state_t port_state = PORT_IDLE;
-@@ -124,6 +169,7 @@
+@@ -124,6 +171,7 @@
      int gap;
      int after_reset;
      int reset_number;
@@ -77,7 +86,7 @@
    } request_t;
    request_t requests[$];
    int requests_posted = 0;
-@@ -150,14 +196,233 @@
+@@ -150,14 +198,233 @@
             && (reset_end_edge < reset_start_edge || edge_number <= reset_end_edge + RESET_REACH);
    endfunction
  
@@ -312,7 +321,7 @@
      source.lookup(sb_header[slot], keys);
      if (source.unknown)
        fail($sformatf("stimulus reached a table word that was never written (header edge %0d)", sb_edge[slot]));
-@@ -179,10 +444,19 @@
+@@ -179,10 +446,19 @@
      sb_optional[slot] = 1'b0;
      sb_used[slot] = 1'b1;
      sb_may[slot] = '0;
@@ -332,7 +341,7 @@
      add_alternative(slot, model);
      if (pending_write)
        add_alternative(slot, model_next);
-@@ -254,6 +528,8 @@
+@@ -254,6 +530,8 @@
        end
        if (seen.valid0 === 1'b1) begin
          keys_checked++;
@@ -341,7 +350,24 @@
          if (first_key_edge < 0 && probe_edge > 0 && header_edge >= probe_edge)
            first_key_edge = edge_number;
        end
-@@ -333,6 +609,8 @@
+@@ -276,8 +554,15 @@
+     status_must = '0;
+     status_may = '0;
+     may_since_clear = '0;
+-    if (port_state == PORT_CAPTURED || port_state == PORT_EITHER)
++    // A read whose answer falls in the reset is ignored. An earlier answer is
++    // still given, and is judged against the model after its reset, so the
++    // runs cut only reads of table words, which a core reset keeps.
++    if (port_state == PORT_CAPTURED && !transfer_write) begin
++      if (capture_edge + ACK_DELAY >= edges + RESET_REACH)
++        port_state = PORT_IGNORED;
++    end else if (port_state == PORT_CAPTURED || port_state == PORT_EITHER) begin
+       fail("bench: a register transfer was in flight when the reset began");
++    end
+ 
+     // Keys leaving in the first edges may still be those of headers in flight
+     for (int slot = 0; slot < DEPTH; slot++)
+@@ -333,6 +618,8 @@
          status_may = (status_may & ~cleared) | (may_since_clear & cleared) | status_must;
        end
      end else begin
@@ -350,7 +376,7 @@
        expected = model.read(transfer_address);
        if (model.unknown)
          fail($sformatf("bench: read of %h reached a table word that was never written", transfer_address));
-@@ -340,6 +618,8 @@
+@@ -340,6 +627,8 @@
        status_may |= model.event_may;
        if (transfer_address == ADDR_STATUS)
          check_status_read(cfg_rdata);
@@ -359,7 +385,7 @@
        else if (cfg_rdata !== expected)
          fail($sformatf("read of %h gave %h, expected %h", transfer_address, cfg_rdata, expected));
      end
-@@ -434,6 +714,9 @@
+@@ -434,6 +723,9 @@
      for (int c = 0; c < CONTAINERS; c++) begin
        logic [31:0] r;
        r = rng.word();
@@ -369,7 +395,7 @@
        case (r[2:0])
          0, 1, 2, 3: containers[16*c +: 16] = r[31:16];
          4, 5: containers[16*c +: 16] = {7'd0, r[24:16]};
-@@ -446,6 +729,11 @@
+@@ -446,6 +738,11 @@
  
    function automatic header_t make_header();
      header_t header;
@@ -381,7 +407,16 @@
      if (directed.size() > 0)
        return directed.pop_front();
      header.valid = rng.chance(traffic_percent);
-@@ -472,10 +760,17 @@
+@@ -461,7 +758,7 @@
+   // tile at the same edge.
+ 
+   function automatic void drive_reset();
+-    if (!resetting && resets_done < resets_posted) begin
++    if (!resetting && resets_done < resets_posted && edges + 1 >= reset_sample_edge) begin
+       resetting = 1'b1;
+       reset_drive_edge = edges;
+       rst_n <= 1'b0;
+@@ -472,10 +769,17 @@
      end
    endfunction
  
@@ -400,7 +435,7 @@
      cfg_wdata <= rng.word();
    endfunction
  
-@@ -490,7 +785,11 @@
+@@ -490,7 +794,11 @@
      if (port_state != PORT_IDLE || requests.size() == 0)
        return;
      request = requests[0];
@@ -413,7 +448,7 @@
        go = resets_done == request.reset_number && !resetting
             && edges == reset_drive_edge + reset_cycles + request.after_reset;
      else
-@@ -501,6 +800,7 @@
+@@ -501,6 +809,7 @@
      cfg_req <= 1'b1;
      cfg_write <= request.write;
      cfg_addr <= request.address;
@@ -421,7 +456,7 @@
      cfg_wdata <= request.write ? request.data : rng.word();
      driving = 1'b1;
    endfunction
-@@ -516,6 +816,7 @@
+@@ -516,6 +825,7 @@
        check_port();
      else if (cfg_req === 1'b1)
        fail("bench: a request before the tile's outputs are judged");
@@ -429,7 +464,7 @@
      reset_before = rst_n;
  
      drive_reset();
-@@ -561,8 +862,9 @@
+@@ -561,8 +871,9 @@
  
    // Register transfers, one at a time
  
@@ -440,7 +475,7 @@
      request.write = write;
      request.address = address;
      request.data = data;
-@@ -572,11 +874,12 @@
+@@ -572,11 +883,12 @@
      requests.push_back(request);
    endtask
  
@@ -455,7 +490,7 @@
      wait (requests_done > ticket);
    endtask
  
-@@ -687,7 +990,8 @@
+@@ -687,7 +999,8 @@
    endtask
  
    task automatic check_control_registers();
@@ -465,7 +500,52 @@
      foreach (offsets[i])
        reg_check(offsets[i]);
    endtask
-@@ -788,7 +1092,7 @@
+@@ -736,6 +1049,25 @@
+     transfer_after_reset(write, address, data, offset);
+   endtask
+ 
++  // A read of a non-zero table word sampled at edge k, with rst_n first
++  // sampled low at edge k + cut
++  task automatic read_cut_by_reset(logic [11:0] address, int cut);
++    int request_edge;
++    request_edge = edges + 4;
++    reset_sample_edge = request_edge + cut;
++    post_reset(RST_MIN_CYCLES);
++    reg_transfer(1'b0, address, 32'd0, -1, request_edge);
++    if (capture_edge != request_edge || reset_start_edge != request_edge + cut)
++      fail($sformatf("bench: the read was sampled at edge %0d and the reset at %0d, meant for %0d and %0d",
++                     capture_edge, reset_start_edge, request_edge, request_edge + cut));
++    if (transfer_acked != (cut + RESET_REACH > ACK_DELAY))
++      fail($sformatf("read of %h cut by a reset %0d edges later was %s", address, cut,
++                     transfer_acked ? "acknowledged" : "not acknowledged"));
++    wait (resets_done == resets_posted);
++    wait_core(RESET_REACH + 2);
++    reg_check(address);
++  endtask
++
+   task automatic run_reset();
+ 
+     // Reset values, the first read in the cycle after the reset ended
+@@ -777,6 +1109,18 @@
+     check_profile_entry(1, 2);
+     reg_write(ADDR_STATUS, 32'h0000_1000);
+ 
++    // Reads cut by a reset 1, 2 and 3 edges after the request
++    for (int cut = 1; cut <= ACK_DELAY; cut++) begin
++      int r;
++      int p;
++      r = rng.below(RANGES);
++      p = port_pool[rng.below(port_pool.size())];
++      reg_write(ADDR_RANGE + r, rng.word() | 32'h0001_0001);
++      read_cut_by_reset(ADDR_RANGE + r, cut);
++      reg_write(ADDR_PORT_CLASS + p, rng.word() | 32'h0000_0001);
++      read_cut_by_reset(ADDR_PORT_CLASS + p, cut);
++    end
++
+     // Keys again after the tables came through every reset
+     reg_write(ADDR_RANGE_FIELD, rng.below(64));
+     reg_write(ADDR_CONTROL, ALL_LANES);
+@@ -788,7 +1132,7 @@
    endtask
  
    task automatic run_registers();
@@ -474,7 +554,7 @@
                                    12'h2C0, 12'h3FF, 12'h47F, 12'h500, 12'h5C0, 12'hFFF};
      int index_words[8] = '{0, 1, 2, 4, 8, 16, 32, 63};
      int lane;
-@@ -867,6 +1171,14 @@
+@@ -867,6 +1211,14 @@
      reg_write(ADDR_COMMIT, {26'd0, lane[1:0], entry[3:0]});
      reg_check(ADDR_STATUS);
      reg_check(ADDR_COMMIT);
@@ -489,7 +569,7 @@
      for (int bad_lane = LANES; bad_lane < 4; bad_lane++) begin
        reg_write(ADDR_STAGE0, random_ids(4));
        reg_write(ADDR_STAGE1, {2'b00, 3'd2, 2'd2, 1'b1, 24'(random_ids(4))});
-@@ -900,17 +1212,24 @@
+@@ -900,17 +1252,24 @@
      reg_write(ADDR_CONTROL, 32'h0);
      reg_write(ADDR_STATUS, 32'hFFFF);
      reg_check(ADDR_STATUS);
@@ -514,7 +594,7 @@
  
      // Back to back, with random fields while the port is idle
      gap_max = 0;
-@@ -1031,6 +1350,640 @@
+@@ -1031,6 +1390,640 @@
      wait_core(40);
      drain();
      reg_check(ADDR_STATUS);
@@ -1155,7 +1235,7 @@
    endtask
  
    task automatic read_plusargs();
-@@ -1066,11 +2019,15 @@
+@@ -1066,11 +2059,15 @@
        "reset": run_reset();
        "registers": run_registers();
        "traffic": run_traffic();

@@ -26,7 +26,17 @@
    // Crossbar coverage: bits of each container seen at 1 and at 0 in each slot of each lane
    bit report_coverage = 1'b0;
    logic [15:0] seen_one[TILES][MAX_LANES][SLOTS][CONTAINERS];
-@@ -151,6 +170,10 @@
+@@ -129,6 +148,9 @@
+   realtime transfer_present_time = 0;
+   realtime transfer_capture_time = 0;
+   realtime last_ack_time = -1.0;
++  int transfer_capture_edge = 0;
++  int capture_spacing = 0;
++  int ack_cycles = 0;
+   bit pending_write = 1'b0;
+   logic [15:0] transfer_status_must[TILES];
+   logic [15:0] transfer_events_must[TILES];
+@@ -151,6 +173,10 @@
      return (address[15:12] < TILES || address[15:12] == ALL) && address[11:0] == ADDR_STATUS;
    endfunction
  
@@ -37,7 +47,7 @@
    function automatic bit table_address(logic [15:0] address);
      logic [11:0] offset;
      offset = address[11:0];
-@@ -216,6 +239,17 @@
+@@ -216,6 +242,17 @@
        fail($sformatf("stimulus reached a table word that was never written (header edge %0d)", sb_edge[slot]));
      for (int k = 0; k < KEY_LANES; k++)
        sb_key[slot][alternative][k] = source.keys[k];
@@ -55,7 +65,7 @@
      if (report_coverage && alternative == 0 && sb_header[slot].valid)
        note_coverage(sb_header[slot], source);
      for (int t = 0; t < TILES; t++) begin
-@@ -345,6 +379,44 @@
+@@ -345,6 +382,44 @@
      sb_used[slot] = 1'b0;
    endfunction
  
@@ -100,7 +110,7 @@
    function automatic logic [639:0] random_containers();
      logic [639:0] containers;
      for (int c = 0; c < CONTAINERS; c++) begin
-@@ -382,6 +454,7 @@
+@@ -382,6 +457,7 @@
        judge_keys = 1'b1;
      if (judge_keys)
        check_keys(core_edges);
@@ -108,9 +118,12 @@
      record_header(core_edges, next_header);
      next_header = make_header();
      hdr_valid <= next_header.valid;
-@@ -403,6 +476,12 @@
+@@ -402,7 +478,15 @@
+ 
    function automatic void capture_transfer();
      transfer_capture_time = $realtime;
++    capture_spacing = reg_edges - transfer_capture_edge;
++    transfer_capture_edge = reg_edges;
      transfer_crossed = 0;
 +    for (int t = 0; t < TILES; t++) begin
 +      location_activity[t] = 1'b0;
@@ -121,7 +134,7 @@
      if (!rst_n && core_reset_reg_edges <= SYNC_EDGES)
        transfer_crossed = 2;
      if (transfer_write) begin
-@@ -446,6 +525,19 @@
+@@ -446,6 +530,19 @@
        fail($sformatf("STATUS of tile %0d reads %h, only bits %h may be set", t, data, status_may[t]));
    endfunction
  
@@ -141,7 +154,7 @@
    function automatic void complete_write();
      int first_tile;
      int last_tile;
-@@ -461,8 +553,15 @@
+@@ -461,8 +558,15 @@
        return;
      end
      model = model_next;
@@ -158,7 +171,7 @@
      if (status_address(transfer_address)) begin
        first_tile = transfer_address[15:12] == ALL ? 0 : transfer_address[15:12];
        last_tile = transfer_address[15:12] == ALL ? TILES - 1 : transfer_address[15:12];
-@@ -481,6 +580,15 @@
+@@ -481,6 +585,15 @@
      expected = model.read(transfer_address);
      if (model.unknown)
        fail($sformatf("read of %h reached a table word that was never written", transfer_address));
@@ -174,7 +187,7 @@
      for (int i = 0; i < TILES; i++) begin
        status_must[i] |= model.event_must[i];
        status_may[i] |= model.event_may[i];
-@@ -490,6 +598,9 @@
+@@ -490,6 +603,9 @@
      if (status_address(transfer_address)) begin
        t = transfer_address[15:12] == ALL ? 0 : transfer_address[15:12];
        check_status_read(t, transfer_rdata);
@@ -184,7 +197,60 @@
      end else if (transfer_crossed == 1) begin
        if (transfer_rdata !== expected && transfer_rdata !== transfer_read_before)
          fail($sformatf("read of %h across a core reset gave %h, expected %h or %h", transfer_address, transfer_rdata,
-@@ -656,6 +767,7 @@
+@@ -510,6 +626,7 @@
+                transfer_address, transfer_data, cfg_rdata, $realtime - transfer_capture_time);
+     transfer_rdata = cfg_rdata;
+     transfer_acked = 1'b1;
++    ack_cycles = reg_edges - 1 - transfer_capture_edge;
+     port_state = PORT_IDLE;
+     last_ack_time = $realtime;
+     if (transfer_write)
+@@ -586,9 +703,7 @@
+     ack_before = cfg_ack;
+   end
+ 
+-  task automatic reg_transfer(bit write, logic [15:0] address, logic [31:0] data);
+-    if (last_ack_time != $realtime)
+-      @(posedge reg_clk);
++  function automatic void present_transfer(bit write, logic [15:0] address, logic [31:0] data);
+     transfer_write = write;
+     transfer_address = address;
+     transfer_data = data;
+@@ -602,6 +717,33 @@
+     cfg_write <= write;
+     cfg_addr <= address;
+     cfg_wdata <= write ? data : rng.word();
++  endfunction
++
++  task automatic reg_transfer(bit write, logic [15:0] address, logic [31:0] data);
++    if (last_ack_time != $realtime)
++      @(posedge reg_clk);
++    present_transfer(write, address, data);
++    wait (transfer_done);
++    drive_port_idle();
++  endtask
++
++  // A transfer presented `idle` cycles after the last acknowledge, whose
++  // fields turn to other values after the capturing edge while cfg_req stays
++  // high. The change lands 0.5 ns into the cycle, so that a port capturing
++  // at that edge in either simulator's ordering still sees the old fields.
++  task automatic reg_transfer_changing(bit write, logic [15:0] address, logic [31:0] data, int idle,
++                                       bit write_after, logic [15:0] address_after, logic [31:0] data_after);
++    if (last_ack_time != $realtime)
++      @(posedge reg_clk);
++    repeat (idle) @(posedge reg_clk);
++    present_transfer(write, address, data);
++    @(posedge reg_clk);
++    #(0.5);
++    if (!transfer_done) begin
++      cfg_write <= write_after;
++      cfg_addr <= address_after;
++      cfg_wdata <= data_after;
++    end
+     wait (transfer_done);
+     drive_port_idle();
+   endtask
+@@ -656,6 +798,7 @@
      for (int t = 0; t < TILES; t++) begin
        status_must[t] = '0;
        status_may[t] = '0;
@@ -192,7 +258,7 @@
      end
    endtask
  
-@@ -1138,6 +1250,7 @@
+@@ -1138,6 +1281,7 @@
    task automatic traffic_status_all();
      wait_core(40);
      check_status_all();
@@ -200,7 +266,7 @@
    endtask
  
    // After the repair the bits stay set, a write of 0 leaves them and a write of 1 clears them
-@@ -1146,6 +1259,7 @@
+@@ -1146,6 +1290,7 @@
      reg_write(tile_address(ALL, ADDR_STATUS), ~{16'd0, bits});
      reg_check(tile_address(rng.below(TILES), ADDR_STATUS));
      reg_write(tile_address(ALL, ADDR_STATUS), {16'd0, bits});
@@ -208,10 +274,172 @@
    endtask
  
    task automatic run_parity();
-@@ -1624,6 +1738,350 @@
+@@ -1624,6 +1769,512 @@
          reset_during_transfer(kind, offset);
    endtask
  
++
++  // Register port back to back
++
++  // Cycles from the capturing edge to the edge that raises cfg_ack, by target
++  // (top register, no target, one tile, every tile), read or write, and
++  // spacing (after an idle port, back to back, one to three idle cycles);
++  // and from one capture to the next, back to back, by the earlier transfer
++  localparam int IDLE_CYCLES = 8;
++  int ack_min[4][2][3];
++  int ack_max[4][2][3];
++  int ack_count[4][2][3];
++  int spacing_min[4][2];
++  int spacing_max[4][2];
++  int spacing_count[4][2];
++  int previous_kind = -1;
++  bit previous_write = 1'b0;
++
++  function automatic int target_kind(logic [15:0] address);
++    if (address[15:12] < TILES)
++      return 2;
++    else if (address[15:12] == ALL)
++      return 3;
++    else if (address[15:12] == TARGET_TOP)
++      return 0;
++    return 1;
++  endfunction
++
++  function automatic string kind_name(int kind);
++    case (kind)
++      0: return "top register";
++      1: return "no target";
++      2: return "one tile";
++      default: return "every tile";
++    endcase
++  endfunction
++
++  function automatic string direction_name(bit write);
++    if (write)
++      return "write";
++    return "read";
++  endfunction
++
++  function automatic void note_port_timing(bit write, logic [15:0] address, int idle);
++    int kind;
++    int spacing;
++    kind = target_kind(address);
++    spacing = idle >= IDLE_CYCLES ? 0 : (idle == 0 ? 1 : 2);
++    if (ack_count[kind][write][spacing] == 0 || ack_cycles < ack_min[kind][write][spacing])
++      ack_min[kind][write][spacing] = ack_cycles;
++    if (ack_count[kind][write][spacing] == 0 || ack_cycles > ack_max[kind][write][spacing])
++      ack_max[kind][write][spacing] = ack_cycles;
++    ack_count[kind][write][spacing]++;
++    if (idle == 0 && previous_kind >= 0) begin
++      if (spacing_count[previous_kind][previous_write] == 0 || capture_spacing < spacing_min[previous_kind][previous_write])
++        spacing_min[previous_kind][previous_write] = capture_spacing;
++      if (spacing_count[previous_kind][previous_write] == 0 || capture_spacing > spacing_max[previous_kind][previous_write])
++        spacing_max[previous_kind][previous_write] = capture_spacing;
++      spacing_count[previous_kind][previous_write]++;
++    end
++    previous_kind = kind;
++    previous_write = write;
++  endfunction
++
++  function automatic void print_port_timing();
++    string spacing_names[3] = '{"after an idle port", "back to back", "after 1 to 3 idle cycles"};
++    for (int kind = 0; kind < 4; kind++)
++      for (int write = 0; write < 2; write++)
++        for (int spacing = 0; spacing < 3; spacing++)
++          if (ack_count[kind][write][spacing] > 0)
++            $display("port timing: %s %s %s, cfg_ack %0d to %0d cycles after the capture (%0d transfers)",
++                     kind_name(kind), direction_name(write), spacing_names[spacing], ack_min[kind][write][spacing],
++                     ack_max[kind][write][spacing], ack_count[kind][write][spacing]);
++    for (int kind = 0; kind < 4; kind++)
++      for (int write = 0; write < 2; write++)
++        if (spacing_count[kind][write] > 0)
++          $display("port timing: %s %s then a transfer back to back, %0d to %0d cycles from capture to capture (%0d transfers)",
++                   kind_name(kind), direction_name(write), spacing_min[kind][write], spacing_max[kind][write],
++                   spacing_count[kind][write]);
++  endfunction
++
++  // Words that the run writes and reads, all of them written first
++  function automatic logic [15:0] port_address(int kind);
++    logic [11:0] offset;
++    offset = rng.chance(50) ? ADDR_RANGE + rng.below(8) : ADDR_PORT_CLASS + rng.below(8);
++    case (kind)
++      0: return rng.chance(30) ? ADDR_ID : ADDR_SCRATCH;
++      1: return 16'h9000 + rng.below(16'h6000);
++      2: return tile_address(rng.below(TILES), offset);
++      default: return tile_address(ALL, offset);
++    endcase
++  endfunction
++
++  // Transfer whose fields turn to another kind of target after the capture,
++  // a read always into a write
++  task automatic changing_transfer(bit write, logic [15:0] address, logic [31:0] data, int idle);
++    logic [15:0] other;
++    other = port_address((target_kind(address) + 1 + rng.below(3)) % 4);
++    reg_transfer_changing(write, address, data, idle, write ? rng.chance(50) : 1'b1, other, rng.word());
++    note_port_timing(write, address, idle);
++  endtask
++
++  task automatic run_back_to_back();
++    int t;
++    int other;
++    logic [31:0] value;
++    t = rng.below(TILES);
++    other = (t + 1 + rng.below(TILES - 1)) % TILES;
++    for (int kind = 0; kind < 4; kind++)
++      for (int write = 0; write < 2; write++) begin
++        spacing_count[kind][write] = 0;
++        for (int spacing = 0; spacing < 3; spacing++)
++          ack_count[kind][write][spacing] = 0;
++      end
++
++    // Table words of every tile
++    for (int i = 0; i < 8; i++) begin
++      reg_write(tile_address(ALL, ADDR_RANGE + i), rng.word());
++      reg_write(tile_address(ALL, ADDR_PORT_CLASS + i), rng.word());
++    end
++    reg_write(ADDR_SCRATCH, rng.word());
++
++    // SCRATCH: a write, a read that turns into a write, a read whose address changes
++    value = rng.word();
++    reg_transfer_changing(1'b1, ADDR_SCRATCH, value, 0, 1'b1, tile_address(t, ADDR_RANGE + 2), ~value);
++    reg_transfer_changing(1'b0, ADDR_SCRATCH, 32'd0, 0, 1'b1, ADDR_SCRATCH, ~value);
++    reg_transfer_changing(1'b0, ADDR_SCRATCH, 32'd0, 0, 1'b0, tile_address(t, ADDR_RANGE + 2), 32'd0);
++    reg_transfer_changing(1'b0, tile_address(t, ADDR_RANGE + 2), 32'd0, 0, 1'b0, ADDR_SCRATCH, 32'd0);
++
++    // One tile
++    value = rng.word();
++    reg_transfer_changing(1'b1, tile_address(t, ADDR_RANGE + 1), value, 0, 1'b1, tile_address(t, ADDR_RANGE + 2), ~value);
++    reg_transfer_changing(1'b0, tile_address(t, ADDR_RANGE + 1), 32'd0, 0, 1'b0, tile_address(t, ADDR_RANGE + 2), 32'd0);
++    reg_transfer_changing(1'b0, tile_address(t, ADDR_RANGE + 2), 32'd0, 0, 1'b1, tile_address(t, ADDR_RANGE + 2), value);
++    reg_transfer_changing(1'b0, tile_address(t, ADDR_RANGE + 2), 32'd0, 0, 1'b0, tile_address(t, ADDR_RANGE + 1), 32'd0);
++
++    // Every tile
++    value = rng.word();
++    reg_transfer_changing(1'b1, tile_address(ALL, ADDR_PORT_CLASS + 3), value, 0, 1'b1, ADDR_SCRATCH, ~value);
++    reg_transfer_changing(1'b0, tile_address(ALL, ADDR_PORT_CLASS + 3), 32'd0, 0, 1'b1,
++                          tile_address(ALL, ADDR_PORT_CLASS + 3), ~value);
++    reg_transfer_changing(1'b0, tile_address(other, ADDR_PORT_CLASS + 3), 32'd0, 0, 1'b0,
++                          tile_address(other, ADDR_PORT_CLASS + 4), 32'd0);
++    reg_transfer_changing(1'b0, ADDR_SCRATCH, 32'd0, 0, 1'b0, tile_address(t, ADDR_PORT_CLASS + 3), 32'd0);
++
++    // ID and no target
++    reg_transfer_changing(1'b0, ADDR_ID, 32'd0, 0, 1'b1, ADDR_SCRATCH, rng.word());
++    reg_transfer_changing(1'b0, 16'h9000 + rng.below(16'h6000), 32'd0, 0, 1'b0, ADDR_SCRATCH, 32'd0);
++    reg_transfer_changing(1'b1, 16'h9000 + rng.below(16'h6000), rng.word(), 0, 1'b1, ADDR_SCRATCH, rng.word());
++    reg_transfer_changing(1'b0, ADDR_SCRATCH, 32'd0, 0, 1'b0, ADDR_ID, 32'd0);
++
++    // Every kind of target after an idle port, back to back, and after one
++    // to three idle cycles, each write read back
++    for (int spacing = 0; spacing < 3; spacing++)
++      for (int round = 0; round < 6; round++)
++        for (int kind = 0; kind < 4; kind++) begin
++          logic [15:0] address;
++          address = port_address(kind);
++          changing_transfer(1'b1, address, rng.word(), spacing == 0 ? IDLE_CYCLES : spacing == 1 ? 0 : 1 + rng.below(3));
++          changing_transfer(1'b0, address, 32'd0, spacing == 0 ? IDLE_CYCLES : spacing == 1 ? 0 : 1 + rng.below(3));
++        end
++    print_port_timing();
++  endtask
 +
 +  // ERROR_LOCATION (revision 1.1)
 +
@@ -559,7 +787,7 @@
    task automatic read_plusargs();
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1635,6 +2093,16 @@
+@@ -1635,6 +2286,16 @@
      reg_phase_ns = 1.013 + 0.097 * (seed % 11);
    endtask
  
@@ -576,7 +804,7 @@
    initial begin : main
      read_plusargs();
      rng = new(seed);
-@@ -1661,6 +2129,9 @@
+@@ -1661,6 +2322,9 @@
        run_reg_clock();
      join_none
      initial_reset();
@@ -586,10 +814,11 @@
  
      watchdog_ns = test_name == "workload" ? 32000.0 : 12000.0;
      fork
-@@ -1679,6 +2150,10 @@
+@@ -1679,6 +2343,11 @@
        "reset_traffic": run_reset_traffic();
        "reset_min": run_reset_min();
        "reset_transfer": run_reset_transfer();
++      "back_to_back": run_back_to_back();
 +      "location": begin
 +        location_go = 1'b1;
 +        wait (location_done);
