@@ -681,7 +681,7 @@ r1_1-synth: $(R11)/kb_tile/synth.v $(R11)/kb_top/synth.v
 # The patch is worked out from both revisions' synthesis and the released
 # routed netlist, and the layout step applies it. Registers whose next state
 # the RTL patch changes without reading an added register are named here.
-kb_tile_ECO_CHANGED :=
+kb_tile_ECO_CHANGED := u_regs.cfg_rdata*
 kb_top_ECO_CHANGED := u_core_regs.read_data[4]*
 kb_tile_R11_BLOCK_VIEWS :=
 kb_top_R11_BLOCK_VIEWS := $(addprefix $(R11)/kb_tile/abstract/kb_tile,.lef _slow.lib _fast.lib _typical.lib)

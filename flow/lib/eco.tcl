@@ -208,7 +208,7 @@ proc eco_neighbour_places {inst places} {
     list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
 }
 
-proc eco_place {insts} {
+proc eco_place {insts {placed {}}} {
     set places {}
     for {set round 0} {$round < 12} {incr round} {
         foreach inst $insts {
@@ -231,7 +231,7 @@ proc eco_place {insts} {
 
     # Every unchanged cell is locked, so that the legalizer moves only the
     # new ones
-    eco_legalize $insts
+    eco_legalize [concat $insts $placed]
 }
 
 # The clock's leaf nets below a root net: nets that reach register clock
@@ -307,9 +307,36 @@ proc eco_clock {registers} {
     }
 }
 
-# New registers go into the chains that have room, each between the two
-# neighbours that add the least wire. The released order file gives the
-# chains; the new one is written beside the ECO's database.
+# The clock port that a clock net comes from, through buffers and clock gates
+proc eco_clock_port {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set upstream NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    set upstream [[$inst findITerm A] getNet]
+                } elseif {[string match ICG* $master]} {
+                    set upstream [[$inst findITerm CLK] getNet]
+                }
+            }
+        }
+        if {$upstream eq "NULL"} {
+            error "eco: clock net [$net getName] comes from no clock port"
+        }
+        set net $upstream
+    }
+}
+
+# New registers go into the chains of their own clock that have room, each
+# between the two neighbours that add the least wire. The released order file
+# gives the chains; the new one is written beside the ECO's database.
 proc eco_stitch {registers chain_file new_chain_file limit} {
     set chains {}
     set input [open $chain_file]
@@ -320,11 +347,18 @@ proc eco_stitch {registers chain_file new_chain_file limit} {
     }
     close $input
 
+    set chain_ports {}
+    dict for {chain members} $chains {
+        set first [eco_find_inst [lindex $members 0]]
+        dict set chain_ports $chain [eco_clock_port [[$first findITerm CLK] getNet]]
+    }
+
     foreach inst $registers {
         lassign [inst_centre $inst] x y
+        set port [eco_clock_port [[$inst findITerm CLK] getNet]]
         set best {}
         dict for {chain members} $chains {
-            if {[llength $members] >= $limit} {
+            if {[llength $members] >= $limit || [dict get $chain_ports $chain] ne $port} {
                 continue
             }
             for {set index 0} {$index < [llength $members] - 1} {incr index} {
@@ -340,7 +374,7 @@ proc eco_stitch {registers chain_file new_chain_file limit} {
             }
         }
         if {$best eq {}} {
-            error "eco: no chain has room for [$inst getName]"
+            error "eco: no chain of $port has room for [$inst getName]"
         }
         lassign $best added chain index after
 
@@ -502,9 +536,74 @@ proc eco_open {start} {
     }
     remove_fillers
     set ::eco_start_masters [eco_masters]
+    set ::eco_start_nets {}
+    foreach net [[db_block] getNets] {
+        dict set ::eco_start_nets [$net getName] 1
+    }
     set ::eco_touched_nets {}
     set ::eco_clock_roots {}
     global_route -start_incremental
+}
+
+# A released net that takes many of the patch's input pins gets a buffer of
+# its own for them, beside the net's driver, so that its released loads see
+# one pin more and keep their timing. Without it, slew repair put its buffer in series with the
+# released loads of the tile's local reset, which cost a clock gate's enable
+# 35 ps.
+proc eco_isolate {cells registers fanout master} {
+    set loads {}
+    set iterms {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend iterms $iterm
+            }
+        }
+    }
+    foreach inst $registers {
+        lappend iterms [$inst findITerm D]
+    }
+    foreach iterm $iterms {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $::eco_start_nets [$net getName]]} {
+            dict lappend loads [$net getName] $iterm
+        }
+    }
+
+    set buffers {}
+    dict for {name pins} $loads {
+        if {[llength $pins] < $fanout} {
+            continue
+        }
+        set index [llength $buffers]
+        set buffer [odb::dbInst_create [db_block] [eco_master $master] "eco_isolate_$index"]
+        set output [odb::dbNet_create [db_block] "eco_isolated_$index"]
+        set net [[db_block] findNet $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend ::eco_touched_nets $name [$output getName]
+        lappend buffers $buffer
+
+        # Beside the net's driver, so that the released net gains a short stub
+        # and the buffer's own net takes the wire to the patch's cells
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [inst_centre [$iterm getInst]] x y
+                set master [$buffer getMaster]
+                $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+                $buffer setPlacementStatus PLACED
+            }
+        }
+        if {![$buffer isPlaced]} {
+            error "eco: $name has no driver to put [$buffer getName] beside"
+        }
+        puts "eco: [llength $pins] of the patch's loads on $name moved behind [$buffer getName]"
+    }
+    return $buffers
 }
 
 # The patch's logic, placed, clocked, stitched and repaired on placement
@@ -516,8 +615,10 @@ proc eco_patch_logic {patch chains new_chains} {
     set changed [eco_change_registers $eco_registers_changed]
     set swept [eco_sweep $eco_cells_swept]
     puts "eco: [llength $registers] registers and [llength $cells] cells added, [llength $changed] registers changed, [llength $swept] cells swept"
+    set buffers [eco_isolate $cells [concat $registers $changed] $::eco_isolation_fanout $::eco_isolation_buffer]
 
-    eco_place [concat $registers $cells]
+    eco_place [concat $registers $cells] $buffers
+    lappend cells {*}$buffers
     eco_clock $registers
     if {[llength $registers] > 0} {
         eco_stitch $registers $chains $new_chains $::scan_chain_limit
