@@ -586,8 +586,31 @@ The change adds 98 flip-flops to each tile, against about 55 planned: the 16
 range error bits take 12 more than a 4-bit word at S3, and the 8 read parity
 bits with their 8 qualifiers and the 9 delayed clears take the rest. They
 join the tile's chains, which had 106 free positions (24 chains of 396 and 2
-of 395), so chains now hold up to 400 flip-flops with no new scan port. The top changes only the
-decode of ``ID`` bit 4.
+of 395), so chains now hold up to 400 flip-flops with no new scan port. The top changes the
+decode of ``ID`` bit 4 and the register front end (below).
+
+Register port
+~~~~~~~~~~~~~
+
+Revision 1.1 also meets two rules of the register port that release 1.0
+misses (``doc/interface.rst``, Register port and Ports of ``kb_tile``).
+
+The front end captures a request at the first edge at which it is idle, which
+is the edge after the ``cfg_ack`` cycle. At that edge the core's acknowledge
+and busy levels of the last transfer may still be high through their
+synchronizers, so the front end marks the request as taken (``taken``) and
+raises ``request`` to the core once it sees both low and the core out of
+reset, at the capturing edge itself when the core is already idle. The held
+fields are therefore loaded no later than ``request`` rises and stay stable
+until the acknowledge is seen, as the crossing needs. A transfer presented
+right after an acknowledge takes one ``reg_clk`` cycle more than one
+presented to an idle port. A core
+reset seen while a request is taken sets its replay mark, as it does for a
+request that the core has seen. The change adds one flip-flop on
+``reg_clk``, which joins the top's register-clock chain.
+
+The tile clears ``cfg_rdata`` with its local reset, so that a read cut by a
+reset one edge after its request gives no data without ``cfg_ack``.
 
 The ECO at each level
 ~~~~~~~~~~~~~~~~~~~~~
