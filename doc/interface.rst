@@ -14,6 +14,10 @@ It describes revisions 1.0 and 1.1. Revision 1.1 adds the tile's
 `ERROR_LOCATION`_ register and changes the value of the top's ``ID``. Its pins,
 timing at the pins and every other register are those of revision 1.0.
 Rows and paragraphs that hold for one revision only are marked with it.
+Release 1.0 misses two rules of the register port that revision 1.1 meets:
+it captures a transfer presented right after an acknowledge one edge late,
+and a tile read cut by a reset one edge after its request leaves
+``cfg_rdata`` non-zero with ``cfg_ack`` low.
 
 Clocks and resets
 -----------------
@@ -74,23 +78,31 @@ What each reset does
   ``key_valid`` is set until a lane is enabled again. While the core is in reset the
   register port captures no new request and gives no acknowledge. A request
   that was already captured is completed after the core reset ends, as
-  described under "Register transfers across a reset".
+  described under "Register transfers across a reset". An acknowledge
+  raised in the first four ``reg_clk`` edges after ``rst_n`` falls ends a
+  transfer that the reset did not reach. None is raised later while the
+  reset lasts.
 
 ``reg_rst_n`` alone
   Returns the register front end to idle. A transfer in flight is abandoned:
   no ``cfg_ack`` is given for it, and a write in it may or may not have been
-  performed. The core side finishes its part of the handshake by itself, and
+  performed. A broadcast write that it abandons is performed in all eight
+  tiles or in none. An acknowledge raised in the first two ``reg_clk`` edges
+  after ``reg_rst_n`` falls ends a transfer that the reset did not reach, and
+  none is raised later while the reset lasts. The core side finishes its part of the handshake by itself, and
   the front end starts no new transfer until that has happened. The core
   pipelines, tables and control registers are not affected, and keys keep
   flowing.
 
 Both together
-  Each acts as above. After both have ended, the first request is captured
-  once the front end sees the core out of reset.
+  Each acts as above, and a write in flight may or may not have been
+  performed, whatever its target. After both have ended, the first request
+  is captured once the front end sees the core out of reset.
 
 The register port accepts a request at the first ``reg_clk`` edge after
 ``reg_rst_n`` has been seen high by its synchronizer (two ``reg_clk`` edges)
-and the core has been seen out of reset. A request that is presented earlier
+and the core has been seen out of reset (the third or fourth ``reg_clk`` edge
+after ``rst_n`` rises). A request that is presented earlier
 is held by the requester and captured then. A header presented while the
 core is in reset is dropped.
 
@@ -208,14 +220,17 @@ is enabled and has good parity, since otherwise no profile is used. A parity err
 lane's key. A parity error in any range word or in the port class word drops
 the keys of every lane of the tile. Each parity error also sets its sticky
 status bit (see `STATUS`_). Parity is checked only for headers that some
-enabled lane of the tile has taken.
+enabled lane of the tile has taken. A lane checks its own class map and
+profile words only for headers that it took, and the range and port class
+words are checked for headers that any enabled lane took.
 
 Lane enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane is enabled and disabled by ``CONTROL.lane_enable``. The write takes
-effect in the tile before the transfer's ``cfg_ack``. A header presented
-at the pins after ``cfg_ack`` sees the new value. A header presented at
+effect in the tile before the transfer's ``cfg_ack``. A header sampled at a
+``clk`` edge after the ``reg_clk`` edge that raises ``cfg_ack`` sees the new
+value. A header presented at
 least 4 core cycles before the write request enters the front end sees the
 old value. Headers between the two see either, and each one is handled
 wholly by one of them. Headers already taken by the lane complete their
@@ -223,9 +238,10 @@ keys, with their own lookup results, after the lane is disabled, so a
 disabled lane drains in four cycles and then sends nothing.
 
 Every other register and table write takes effect in the same window: a
-header presented at the pins after the write's ``cfg_ack`` sees the new
-value, one presented at least 4 core cycles before the request is captured
-sees the old value, and one in between sees either, whole.
+header sampled after the ``reg_clk`` edge that raises the write's ``cfg_ack``
+sees the new value, one presented at least 4 core cycles before the request
+is captured sees the old value, and one in between sees either, whole. A
+broadcast write takes effect in all eight tiles at the same header.
 
 Register port
 -------------
@@ -273,10 +289,16 @@ ends the ``cfg_ack`` cycle the port captures nothing, and from the next edge
 it is idle again, so the requester may present the next transfer right
 after it has seen the acknowledge. ``cfg_rdata`` is valid only while
 ``cfg_ack`` is high, is zero for a write, and is zero while ``cfg_ack`` is
-low. A transfer takes 5 to 7 ``reg_clk`` cycles from the capturing edge to
-``cfg_ack``, and the port can capture the next one about 10 cycles after
-the previous capture. The inputs and outputs are constrained with 1.6 ns each
-way.
+low. The inputs and outputs are constrained with 1.6 ns each way.
+
+With both clocks at their nominal frequencies, and counted from the
+capturing edge to the edge that raises ``cfg_ack``, a transfer to a tile or
+to every tile takes 5 or 6 ``reg_clk`` cycles, and one to a register of
+``kb_top`` or to an address with no target 3 to 5. The longer counts come
+when a transfer is presented right after the last acknowledge, because the
+port then waits for the core to finish the last transfer before it passes
+the new one on. Back-to-back transfers are therefore captured 7 or 8 cycles
+apart when they go to tiles, and 6 or 7 cycles apart otherwise.
 
 Every address gives an acknowledge. An address that no register occupies
 reads zero and ignores writes. Address bits 15:12 select the target:
@@ -307,11 +329,15 @@ on ``cfg_ack`` exactly 3 cycles later (the request is captured at the 1st
 edge, performed at the 2nd, and the answer is registered at the 3rd), with
 ``cfg_rdata`` valid in that cycle and zero otherwise. ``kb_top`` has at most
 one request outstanding. A tile in reset ignores requests and gives no
-acknowledge.
+acknowledge. A tile takes headers and requests from the second rising edge
+at which it samples ``rst_n`` high.
 
 The tile's key outputs follow the same rules as the top's, one cycle
 earlier: ``key_data`` and ``key_tag`` of a segment are zero whenever its
-``key_valid`` is low, in reset too.
+``key_valid`` is low, in reset too. A header sampled by the tile at edge
+``n`` gives keys sampled at edge ``n`` + 5. It reads the lane enables, its
+class map and port class words and RANGE_FIELD as they stand after edge
+``n``, and its profile and range words as they stand after edge ``n`` + 1.
 
 Registers of a tile
 ~~~~~~~~~~~~~~~~~~~
@@ -366,6 +392,9 @@ Addresses are in hexadecimal. Lane ``l`` has its base at ``0x200 + 0x100*l``.
      - read only
      - not reset
 
+Bits outside the listed fields are ignored on write and read zero. Bit 31
+of a table word reads its stored parity, which a write cannot set.
+
 CONTROL
 ^^^^^^^
 
@@ -390,7 +419,8 @@ STATUS
 
 Every bit is sticky: it is set by the event and cleared by writing 1 to it.
 Writing 0 leaves it. If an event and a clearing write meet in one cycle, the
-bit stays set.
+bit stays set. A read of STATUS that meets an event returns the value from
+before or after it.
 
 .. list-table::
    :header-rows: 1
