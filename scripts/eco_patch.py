@@ -241,10 +241,16 @@ def main():
         source = new.driver.get(clock_net)
         clocks[name] = ("port", clock_net) if source is None else ("pin",) + source
 
-    # Database nets that the new cones read
+    # Database nets that the new cones read. A port is read past its input
+    # buffer where it has one, as the layout step connects it.
     def routed_net(key):
         if key[0] == "pin":
             return routed.cells[key[1]][1].get(key[2])
+        if key[0] == "port":
+            loads = routed.loads.get(key[1], [])
+            if len(loads) == 1 and family(routed.cells[loads[0][0]][0]).startswith("BUF"):
+                return routed.cells[loads[0][0]][1]["Y"]
+            return key[1]
         return None
 
     read_nets = set()

@@ -165,8 +165,9 @@ proc eco_sweep {names} {
 
 # Placement targets: each new cell goes to the mean place of the cells that
 # it shares nets with, new cells included once they have a place. Nets with
-# many pins say little about where a cell belongs, so they are left out.
-proc eco_neighbour_places {inst places} {
+# many pins say little about where a cell belongs, so they are left out,
+# unless the cell has no other net.
+proc eco_neighbour_places {inst places {most_pins 24}} {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -176,7 +177,7 @@ proc eco_neighbour_places {inst places} {
             continue
         }
         set pins [$net getITerms]
-        if {[llength $pins] > 24} {
+        if {[llength $pins] > $most_pins} {
             continue
         }
         foreach other $pins {
@@ -203,6 +204,9 @@ proc eco_neighbour_places {inst places} {
         }
     }
     if {$count == 0} {
+        if {$most_pins < 1000000} {
+            return [eco_neighbour_places $inst $places 1000000]
+        }
         return {}
     }
     list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
