@@ -156,25 +156,53 @@ reason = "scan data, read only in shift mode; in this mode scan_en = 0 deselects
 # placement and clock tree it keeps; it reads revision 1.1's tile views, whose
 # pins and outline are those of release 1.0. The fillers that it takes out and
 # puts back are not counted as changes. The exceptions are the cells of the
-# old cone of the ID's read data bit 4, which the ECO sweeps.
+# old cones of the ID's read data bit 4 and of the register front end, which
+# the ECO sweeps (the list that scripts/eco_patch.py writes under
+# eco_cells_swept), and the front end's new register, a new sink of reg_clk.
 [frozen]
 start = "build/kb_top/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_32283_", "_32284_", "load_slew61070", "rebuffer11116", "rebuffer11118", "rebuffer17788"]
-reason = "the ECO sweeps the old cone of read data bit 4, which the ID's new value changes"
+except = [
+  "_32193_", "_32194_", "_32195_", "_32197_", "_32198_", "_32201_", "_32202_", "_32204_",
+  "_32206_", "_32208_", "_32210_", "_32212_", "_32214_", "_32216_", "_32218_", "_32220_",
+  "_32222_", "_32224_", "_32226_", "_32228_", "_32230_", "_32232_", "_32234_", "_32236_",
+  "_32238_", "_32240_", "_32242_", "_32244_", "_32246_", "_32248_", "_32250_", "_32252_",
+  "_32254_", "_32256_", "_32258_", "_32260_", "_32262_", "_32264_", "_32283_", "_32284_",
+  "_32877_", "_32878_", "_32879_", "_32880_", "_32881_", "_32882_", "_32883_", "_32884_",
+  "_32885_", "_32886_", "_32887_", "_32888_", "_32889_", "_32890_", "_32891_", "_32892_",
+  "_32893_", "_32894_", "_32895_", "_32896_", "_32897_", "_32898_", "_32899_", "_32900_",
+  "_32901_", "_32902_", "_32903_", "_32904_", "_32905_", "_32906_", "_32907_", "_32908_",
+  "_33661_", "_33663_", "_33665_", "_33667_", "_33669_", "_33671_", "_33673_", "_33675_",
+  "_33677_", "_33679_", "_33681_", "_33683_", "_33684_", "_33685_", "_33686_", "_33687_",
+  "_33753_", "_33822_", "_33823_", "hold66470", "hold69644", "hold69646", "hold69652", "hold69691",
+  "hold69770", "hold69793", "hold69840", "hold69846", "hold69876", "hold69906", "hold69908",
+  "hold69921", "hold69922", "hold69925", "hold69926", "hold70272", "hold70278", "hold70294",
+  "hold70340", "hold70368", "hold70372", "hold70501", "hold70599", "hold70600", "hold70702",
+  "hold71150", "hold71151", "hold71152", "hold71153", "input22736", "input22738", "input22741",
+  "load_slew57712", "load_slew57861", "load_slew58091", "load_slew58189", "load_slew58200",
+  "load_slew58201", "load_slew58335", "load_slew58437", "load_slew58439", "load_slew58442",
+  "load_slew58535", "load_slew58536", "load_slew58538", "load_slew58716", "load_slew58717",
+  "load_slew61070", "load_slew65435", "load_slew65438", "rebuffer11116", "rebuffer11118",
+  "rebuffer17329", "rebuffer17333", "rebuffer17334", "rebuffer17335", "rebuffer17336",
+  "rebuffer17788", "rebuffer22536", "rebuffer22537", "rebuffer22544", "rebuffer22546",
+  "rebuffer22551", "rebuffer22558", "rebuffer22561", "rebuffer33163", "rebuffer33166",
+  "rebuffer33169", "rebuffer33170", "rebuffer33171", "rebuffer34355", "rebuffer34365",
+  "rebuffer34366", "rebuffer34368", "rebuffer36361", "u_reg_front.taken*"
+]
+reason = "the ECO sweeps the old cones of read data bit 4, which the ID's new value changes, and of the register front end, and clocks the front end's new register from the nearest reg_clk leaf"
 
-# Goals of the ECO, set from the patch's synthesis: 6 cells of new logic,
-# with room for repair buffers; no cell of the release moved or resized; the
-# 6 cells of the old cone removed; and nets rerouted within ten times the
-# dozen or so nets whose pins the patch changes, since the router also moves
-# wires beside them
+# Goals of the ECO, set from the patch's synthesis: 1 register and 99 cells
+# of new logic, with up to half as many again for repair; no cell of the
+# release moved or resized; the 167 cells of the old cones removed; and nets
+# rerouted within three times the nets whose pins the patch changes, since
+# the router also moves wires beside them
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 150
 
 [[goal]]
 figure = "cells_removed"
-max = 6
+max = 167
 
 [[goal]]
 figure = "cells_moved"
@@ -186,4 +214,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 900
