@@ -180,7 +180,9 @@ Revision 1.1
 ------------
 
 The plan's section for revision 1.1 (ERROR_LOCATION, as an ECO) had one
-review, by reading, against the released specification and RTL. Both
+review, by reading, against the released specification and RTL. Rows E4 and
+E5 are faults of the register ports that were found at the pins of both
+levels against the interface document, after release 1.0. Both
 benches, as patched in ``eco/``, have a ``location`` run: the tile bench's
 drives one tile at its ports, the top bench's all eight tiles through the
 register port.
@@ -236,6 +238,26 @@ register port.
        error swept over 11 offsets; tile bench ``location`` runs: every way
        of clearing, and a clear meeting an error one edge before, at and
        after the clear's edge
+   * - E4
+     - Edge A raises ``cfg_ack`` of a transfer, and the requester presents
+       a write to SCRATCH after edge A+1 and changes ``cfg_wdata`` after
+       A+2. The port captures at A+3, because it waits for the core's
+       acknowledge and busy levels of the last transfer, so SCRATCH takes
+       the later data. Release 1.0 has the fault.
+     - serious
+     - The front end captures at the first idle edge into its held fields
+       and raises the request to the core once it sees the core idle.
+     - top bench ``back_to_back`` run: transfers 0 to 3 idle cycles after
+       each acknowledge, with every field changed after the capturing edge
+   * - E5
+     - A tile samples a read request at edge k and ``rst_n`` low at k+1.
+       It gives no ``cfg_ack``, but drives the read word on ``cfg_rdata``
+       after k+2, since that register has no reset. Release 1.0 has the
+       fault.
+     - minor
+     - ``cfg_rdata`` is cleared by the tile's local reset.
+     - tile bench ``reset`` run: reads cut by a reset 1, 2 and 3 edges after
+       the request, with ``cfg_rdata`` checked at every edge
 
 Smaller points folded into the plan: the error bits, and the read words'
 parity, are registered once before the capture, since the parity paths were

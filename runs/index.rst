@@ -367,3 +367,17 @@ empty until a level is routed.
      -
      -
      - `r33 <r33_ci_and_slow_corner.rst>`_
+   * - r34
+     - both
+     - the register port mends: release 1.0 rebuilt exactly on a new
+       machine, the new bench runs fail on the former RTL and pass on the
+       mended one, the port's cycle counts, and the ECO again at both levels
+       (a buffer of its own for a released net's many new loads); both ECO
+       netlists equivalent to the patched RTL
+     - 6.2 (tile), 8.8 (top)
+     - 0
+     - 26.5 (tile), 32.4 (top)
+     -
+     -
+     -
+     - `r34 <r34_register_port_mends.rst>`_
