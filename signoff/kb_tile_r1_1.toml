@@ -102,8 +102,9 @@ reason = "the ECO sweeps the old cones of the register read word's changed bits 
 # Goals of the ECO, set from the patch's synthesis: 98 registers and 479
 # cells of new logic, with up to half as many again for repair; no cell of
 # the release moved or resized; the 251 cells of the old cones removed; and
-# nets rerouted within three times the 1,300 or so nets whose pins the patch
-# changes, since the router also moves wires beside them
+# nets rerouted within three times the 1,319 nets whose pins the patch
+# changes, and whose wires the ECO takes off, since the router also moves
+# wires beside them
 [[goal]]
 figure = "cells_added"
 max = 870
@@ -122,4 +123,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3900
+max = 3957
