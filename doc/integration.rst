@@ -19,7 +19,14 @@ found. Software that clears STATUS after forcing parity errors at bring-up
 also clears it. The top's ``ID`` reads 0x4B42_0113 (release 1.0: 0x4B42_0103),
 so software can tell the revisions apart. The tile's scan chains hold up to
 400 flip-flops (396 before), with the same scan ports, so a tester's chain
-lengths change; the hand-off's chain files give the new order. Revision 1.1
+lengths change; the hand-off's chain files give the new order. The top's
+register-clock chain takes one more flip-flop (93). Revision 1.1 also mends
+two register-port defects of release 1.0: its port captures a transfer
+presented right after an acknowledge at the next edge, as the interface
+document says, where release 1.0 captures it one edge late with the inputs
+of that later edge, and a tile's read data is zero whenever its
+acknowledge is low. A requester built for release 1.0 that holds every
+field until it samples ``cfg_ack`` works with both. Revision 1.1
 is not signed off yet; its state is in the README and in
 ``runs/index.rst``, and its hand-off views come from ``make r1_1-handoff``.
 
