@@ -35,18 +35,18 @@ kb_tile_r1_1_slow_power,bench_key_rate_pct,100
 kb_tile_r1_1_slow_power,bench_tile_latency_cycles,5
 kb_tile_r1_1_slow_power,bench_window_end_ns,2245
 kb_tile_r1_1_slow_power,bench_window_start_ns,1440
-kb_tile_r1_1_slow_power,cell_area_um2,7299.29
+kb_tile_r1_1_slow_power,cell_area_um2,7306.36
 kb_tile_r1_1_slow_power,core_area_um2,12407.6
 kb_tile_r1_1_slow_power,die_area_um2,12896.6
 kb_tile_r1_1_slow_power,excepted_endpoints,0
 kb_tile_r1_1_slow_power,exceptions,2
-kb_tile_r1_1_slow_power,hold_slack_ns,0.007848
+kb_tile_r1_1_slow_power,hold_slack_ns,0.008001
 kb_tile_r1_1_slow_power,period_ns,0.671
-kb_tile_r1_1_slow_power,power_mw,28.7352
-kb_tile_r1_1_slow_power,setup_slack_ns,0.022509
-kb_tile_r1_1_slow_power,synth_cells,32971
+kb_tile_r1_1_slow_power,power_mw,28.756
+kb_tile_r1_1_slow_power,setup_slack_ns,0.015132
+kb_tile_r1_1_slow_power,synth_cells,33216
 kb_tile_r1_1_slow_power,timed_endpoints,43348
-kb_tile_r1_1_slow_power,wire_length_um,393748
+kb_tile_r1_1_slow_power,wire_length_um,398997
 kb_tile_slow_power,bench_key_rate_pct,100
 kb_tile_slow_power,bench_latency_cycles,8
 kb_tile_slow_power,bench_window_end_ns,14478
