@@ -33,6 +33,11 @@ on the same layout passed:
 
 Its 16 figures are the rows ``kb_tile_r1_1`` of ``runs/signoff.csv``.
 
+The slow-corner configuration then ran whole on the same layout, with
+power and drop at SS: ``SIGNOFF PASS kb_tile_r1_1_slow_power`` (28 checks,
+33 minutes), 28.76 mW, VDD 0.460 %, VSS 0.505 %, recorded. With the top's
+run beside it the machine's memory in use peaked at 46.4 GB of 47.2 GB.
+
 .. list-table::
    :header-rows: 1
 
@@ -118,5 +123,5 @@ that had ended all passed: lock, size, design, structure, equiv, rtl,
 coverage, bench (15 runs), frozen, crossings, gatesim, mutants, placement
 and grid.
 
-Not in this run: the slow corner's power and drop (the ``*_slow_power``
-configurations), the IR-drop sum of both levels and the hand-off.
+Not in this run: the top's slow-corner configuration, the IR-drop sum of
+both levels and the hand-off.
