@@ -118,10 +118,78 @@ The top
 -------
 
 ``signoff run signoff/kb_top_r1_1.toml -j 4 --record`` started beside the
-tile's runs and had not ended when this record was written. The checks
-that had ended all passed: lock, size, design, structure, equiv, rtl,
-coverage, bench (15 runs), frozen, crossings, gatesim, mutants, placement
-and grid.
+tile's runs. The machine's out-of-memory killer stopped it after 1 h 18 min,
+while the tile's slow-corner run went beside it: the top run's own process
+held 37.5 GB, and the machine's memory in use reached 46.2 GB of 47.2 GB.
+Nothing was recorded and the run gives no verdict. The checks that had
+ended all passed:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 147 s
+   PASS  design       14 of 14 items passed, 150 s
+   PASS  structure    7 of 7 items passed, 156 s
+   PASS  equiv        6 of 6 items passed, 412 s
+   PASS  rtl          6 of 6 items passed, 620 s
+   PASS  coverage     3 of 3 items passed, 742 s
+   PASS  bench        15 of 15 items passed, 752 s
+   PASS  frozen       6 of 6 items passed, 781 s
+   PASS  crossings    9 of 9 items passed, 794 s
+   PASS  gatesim      22 of 22 items passed, 960 s
+   PASS  mutants      2 of 2 items passed, 1579 s
+   PASS  placement    4 of 4 items passed, 2034 s
+   PASS  grid         7 of 7 items passed, 2449 s
+   PASS  macros       7 of 7 items passed, 4126 s
+
+A whole run of the top alone takes about four and a half hours (r23), which
+no longer fitted in the session, so the remaining checks ran as partial
+runs (``--only``, each with its own ``--out``), which are no sign-off. The
+top's whole run must run with nothing else beside it.
+
+``--only slack,clocks,electrical,sdc,constrained,exceptions,parasitics,corners,goals,levels,routing``
+(``-j 4``) passed every check that ended before it was stopped at 1 h 36
+min to free memory for the drop check:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 2870 s
+   PASS  parasitics   3 of 3 items passed, 2872 s
+   PASS  slack        36 of 36 items passed, 2873 s
+   PASS  corners      11 of 11 items passed, 2873 s
+   PASS  clocks       16 of 16 items passed, 4620 s
+   PASS  exceptions   3 of 3 items passed, 4620 s
+   PASS  constrained  19 of 19 items passed, 4620 s
+   PASS  sdc          23 of 23 items passed, 4629 s
+
+The routing check, which reads every wire of the top, had not ended, and
+goals and levels come after it. The worst slacks, read from the check's
+reports, equal release 1.0's (r23) to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (func)
+     - hold (func)
+     - release 1.0
+   * - SS
+     - +11.5 ps, ``hdr_container[150]`` into the header capture
+     - +34.3 ps
+     - +11.5, +34.3 ps
+   * - TT
+     - +131.5 ps
+     - +23.8 ps
+     - +131.6, +23.8 ps
+   * - FF
+     - +190.1 ps
+     - +15.2 ps, between key output registers
+     - +190.1, +15.2 ps
+
+The partial run of ``power,ir,faults,lvs`` beside it passed power (4 of 4
+items, 1,167 s) and was then stopped by the out-of-memory killer in the
+drop check, whose process grew past 16 GB with the routing check's 13 GB
+session beside it (46.1 GB in use).
 
 Not in this run: the top's slow-corner configuration, the IR-drop sum of
 both levels and the hand-off.
