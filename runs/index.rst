@@ -386,8 +386,9 @@ empty until a level is routed.
      - sign-off of the mended revision 1.1: ``SIGNOFF PASS kb_tile_r1_1``
        (second whole run; the first failed the rerouted-net goal at 3,921
        of 3,900), the project's own checks on both final layouts all pass,
-       overflow 0 at both levels; the top's whole run
-     - 15.1 (tile), 6.20 (flat)
+       overflow 0 at both levels; the top's whole run stopped by lack of
+       memory, its partial runs pass timing, power and drop
+     - 15.1 (tile), 11.5 (top, partial), 6.20 (flat)
      - 0
      - 8.0 (tile, FF), 8.20 (FF, flat)
      - 0, 0

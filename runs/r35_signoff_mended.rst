@@ -189,7 +189,11 @@ reports, equal release 1.0's (r23) to 0.1 ps:
 The partial run of ``power,ir,faults,lvs`` beside it passed power (4 of 4
 items, 1,167 s) and was then stopped by the out-of-memory killer in the
 drop check, whose process grew past 16 GB with the routing check's 13 GB
-session beside it (46.1 GB in use).
+session beside it (46.1 GB in use). The partial run of ``ir,faults`` alone
+then passed ir (2 of 2 items, 3,530 s). Its solves read, at TT and 1 x the
+peak workload, VDD 1.72 % (12.0 mV) and VSS 1.71 % against the top's
+1.8 % (release 1.0: 1.682 % and 1.680 %). The faults check had not ended
+when the session's runs were stopped.
 
 Not in this run: the top's slow-corner configuration, the IR-drop sum of
 both levels and the hand-off.
