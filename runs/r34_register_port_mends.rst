@@ -24,8 +24,8 @@ from the committed files: ``make tile top`` at 4 threads wrote tile DEF
 Benches
 -------
 
-An engineer other than the RTL's author wrote the tests from the interface
-document. The top bench's new run ``+test=back_to_back`` presents each
+The tests were written from the interface document, independently of the
+RTL. The top bench's new run ``+test=back_to_back`` presents each
 transfer 0 to 3 idle cycles after the last acknowledge and changes
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` 0.5 ns after the capturing
 edge, with writes to SCRATCH, to one tile and to every tile, a read that
