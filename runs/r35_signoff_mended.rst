@@ -192,8 +192,9 @@ drop check, whose process grew past 16 GB with the routing check's 13 GB
 session beside it (46.1 GB in use). The partial run of ``ir,faults`` alone
 then passed ir (2 of 2 items, 3,530 s). Its solves read, at TT and 1 x the
 peak workload, VDD 1.72 % (12.0 mV) and VSS 1.71 % against the top's
-1.8 % (release 1.0: 1.682 % and 1.680 %). The faults check had not ended
-when the session's runs were stopped.
+1.8 % (release 1.0: 1.682 % and 1.680 %). Its faults check passed too
+(7 of 7, 1,177 s): the bench fails on each design review fault planted
+into the mended RTL. The run took 1 h 18 min with at most 28.5 GB in use.
 
 Not in this run: the top's slow-corner configuration, the IR-drop sum of
 both levels and the hand-off.
