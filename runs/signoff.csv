@@ -80,3 +80,20 @@ kb_top,setup_slack_ns,0.011531
 kb_top,synth_cells,22299
 kb_top,timed_endpoints,63478
 kb_top,wire_length_um,2.1493e+06
+kb_top_r1_1,bench_key_rate_pct,100
+kb_top_r1_1,bench_latency_cycles,8
+kb_top_r1_1,bench_window_end_ns,14478
+kb_top_r1_1,bench_window_start_ns,13673
+kb_top_r1_1,cell_area_um2,8413.04
+kb_top_r1_1,core_area_um2,240969
+kb_top_r1_1,die_area_um2,243124
+kb_top_r1_1,excepted_endpoints,826
+kb_top_r1_1,exceptions,16
+kb_top_r1_1,hold_slack_ns,0.01518
+kb_top_r1_1,max_delays_ns,0.671
+kb_top_r1_1,period_ns,0.671
+kb_top_r1_1,power_mw,387.023
+kb_top_r1_1,setup_slack_ns,0.011509
+kb_top_r1_1,synth_cells,22314
+kb_top_r1_1,timed_endpoints,63482
+kb_top_r1_1,wire_length_um,2.15083e+06
