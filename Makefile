@@ -530,6 +530,9 @@ HANDOFF_TOP_DIR ?= $(BUILD)/kb_top
 HANDOFF_TILE_RUN ?= $(BUILD)/signoff/kb_tile
 HANDOFF_TOP_RUN ?= $(BUILD)/signoff/kb_top
 HANDOFF_BUMPS ?= $(HANDOFF_TOP_DIR)/bumps.csv
+# Other build folders that a handed-off file may come from, such as the
+# release's top for the bumps that an ECO keeps
+HANDOFF_EXTRA_RUNS ?=
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := scripts/handoff_sdc.tcl scripts/grid_table.tcl scripts/handoff_manifest.py
 
@@ -607,6 +610,7 @@ handoff: $(foreach pair,$(HANDOFF_COPIES),$(call handoff_after,$(pair))) $(HANDO
 	@$(handoff_check)
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) \
 	  --run $(HANDOFF_TILE_DIR) --run $(HANDOFF_TOP_DIR) --run $(HANDOFF_TILE_RUN) --run $(HANDOFF_TOP_RUN) \
+	  $(foreach run,$(HANDOFF_EXTRA_RUNS),--run $(run)) \
 	  $(foreach pair,$(HANDOFF_COPIES),--copied $(call handoff_before,$(pair)) $(call handoff_after,$(pair))) \
 	  $(call handoff_written,kb_tile,$(HANDOFF_TILE_DIR),$(HANDOFF_TILE_RUN)) \
 	  $(call handoff_written,kb_top,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP_RUN)) \
@@ -823,4 +827,5 @@ r1_1-doc-pictures: $(R11_TOP)/reports/routed.png
 .PHONY: r1_1-handoff
 r1_1-handoff:
 	$(MAKE) handoff HANDOFF=$(R11)/handoff HANDOFF_TILE_DIR=$(R11_TILE) HANDOFF_TOP_DIR=$(R11_TOP) \
-	  HANDOFF_TILE_RUN=$(R11_TILE_RUN) HANDOFF_TOP_RUN=$(R11_TOP_RUN) HANDOFF_BUMPS=$(BUILD)/kb_top/bumps.csv
+	  HANDOFF_TILE_RUN=$(R11_TILE_RUN) HANDOFF_TOP_RUN=$(R11_TOP_RUN) HANDOFF_BUMPS=$(BUILD)/kb_top/bumps.csv \
+	  HANDOFF_EXTRA_RUNS=$(BUILD)/kb_top
