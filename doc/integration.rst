@@ -27,8 +27,9 @@ document says, where release 1.0 captures it one edge late with the inputs
 of that later edge, and a tile's read data is zero whenever its
 acknowledge is low. A requester built for release 1.0 that holds every
 field until it samples ``cfg_ack`` works with both. Revision 1.1
-is not signed off yet; its state is in the README and in
-``runs/index.rst``, and its hand-off views come from ``make r1_1-handoff``.
+is signed off at both levels by whole runs and is not released yet; its
+state is in the README and in ``runs/index.rst``, and its hand-off views
+come from ``make r1_1-handoff``.
 
 Release 1.0 is described below. Its run r23 (``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout) says ``SIGNOFF PASS`` at both levels under the

@@ -395,3 +395,16 @@ empty until a level is routed.
      - 0, 0
      -
      - `r35 <r35_signoff_mended.rst>`_
+   * - r36
+     - kb_top
+     - sign-off of revision 1.1's top, alone on the machine:
+       ``SIGNOFF PASS kb_top_r1_1`` (31 checks, 4 h 59 min, recorded); the
+       drops of both levels added at 1.25 x at TT, 2.770 % at worst; the
+       hand-off of revision 1.1
+     - 11.5
+     - 0
+     - 34.3, 15.2 (FF)
+     - 0
+     - 0
+     -
+     - `r36 <r36_top_signoff_mended.rst>`_
