@@ -6,7 +6,8 @@ r34 (tile DEF ``cfdc300d...``, top DEF ``ce6c324d...``, md5), built by the
 ECO scripts of commit b678d3d, with the tile's whole run of r35
 (``SIGNOFF PASS kb_tile_r1_1``) in ``build/signoff/kb_tile_r1_1``. Nothing
 else ran beside it but the layout tool's drop solve (``make r1_1-ir-check``,
-116 s, at most 26.0 GB in use) once the run's own drop check had ended. It
+116 s, 26.0 GB in use on the machine at most) once the run's own drop
+check had ended. It
 started at 21:12 and gave its verdict 4 h 59 min later::
 
    SIGNOFF PASS kb_top_r1_1: 31 passed; not applicable: antenna, rebuilt, record
@@ -143,7 +144,24 @@ sign-off's (``build/r1_1/ir_router``) the worst sum is 1.608 % (VSS,
 Hand-off
 --------
 
-HANDOFF_PLACEHOLDER
+``make r1_1-handoff`` after this run (207 s, at most 8.1 GB in use) wrote
+42 files in ``build/r1_1/handoff`` (3.4 GB) with ``MANIFEST.txt``, which
+names commit 4b37d72 and the build folder or sign-off run of each file
+with its sha256. The first attempt stopped in the manifest: the bumps,
+which the ECO keeps, come from release 1.0's ``build/kb_top``, which was
+not among the folders given, and the hand-off now names it
+(``HANDOFF_EXTRA_RUNS``). Each of the 12 SDC files (two modes, three
+corners, two levels), read back with only the hand-off's files, gave the
+same constraint checks and slacks as when written (``reads clean at SS, 6
+figures as written`` and so on). The manifest finds each handed-off DEF,
+GDS, LEF and Liberty file among the inputs of the run that passed it:
+
+::
+
+   build/signoff/kb_tile_r1_1  PASS  kb_tile/kb_tile.def, kb_tile/kb_tile.gds
+   build/signoff/kb_top_r1_1   PASS  kb_top/kb_top.def, kb_top/kb_top.gds, kb_tile/kb_tile.gds,
+                                     kb_tile/kb_tile.lef, kb_tile/kb_tile_slow.lib,
+                                     kb_tile/kb_tile_typical.lib, kb_tile/kb_tile_fast.lib
 
 Not in this run
 ---------------
