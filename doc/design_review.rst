@@ -55,8 +55,9 @@ configuration of the top lists each one, and each must fail the bench.
        and the sticky bit was set before software started.
      - minor
      - Software writes every range and port class word and clears the
-       status before it enables a lane. The shared lookups run and are
-       checked only while some lane is active.
+       status before it enables a lane, as part of the bring-up rule of the
+       interface document, Table words and parity. The shared lookups run
+       and are checked only while some lane is active.
      - bring-up of every run; ``parity`` run (no sticky bit from a stale
        word)
    * - 5

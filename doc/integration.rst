@@ -240,9 +240,8 @@ captures its first request once it has seen ``reg_rst_n`` high for two
 ``reg_clk`` edges and the core out of reset. Headers presented while the
 core is in reset are dropped, and keys of headers already in flight may
 still leave in the first 8 core cycles after ``rst_n`` falls. Tables are not
-reset, so software writes every range, port class and class map word of a
-tile and clears STATUS before it enables a lane (interface document, Table
-words and parity).
+reset, so before it enables a lane software brings the tile's tables up by
+the rule of the interface document, Table words and parity.
 
 What each reset clears, and how a register transfer behaves across a reset,
 is given in the interface document, Clocks and resets and Register transfers

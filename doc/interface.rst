@@ -392,8 +392,9 @@ Addresses are in hexadecimal. Lane ``l`` has its base at ``0x200 + 0x100*l``.
      - read only
      - not reset
 
-Bits outside the listed fields are ignored on write and read zero. Bit 31
-of a table word reads its stored parity, which a write cannot set.
+Bits outside the listed fields are ignored on write and read zero, except
+bit 31 of a table word that does not use it for data, which reads the stored
+parity (see `Table words and parity`_).
 
 CONTROL
 ^^^^^^^
@@ -658,13 +659,16 @@ listed for the word above: 5 for a class map word, 32 for a range word, 8 for
 a port class word and 86 for a profile entry (the 48 select bits, the 32 mask
 bits, the segment flag, the chain ID and the key type). A register read of a
 table word returns the stored parity bit in bit 31. A range word and word 2
-of a profile use bit 31 for data, so their reads do not show it.
+of a profile use bit 31 for data, so their reads return that data bit there
+and do not show the parity.
 
-Tables are not reset. Before software enables the first lane of a tile it
-must write all 16 range words, all 64 port class words, all 64 class map
-words of every lane that it will enable (with the enable clear for unused
-classes), and then clear STATUS. The shared range and port class lookups run
-only while some lane's pipeline is active.
+Tables are not reset, and a profile entry holds its power-up contents until
+a COMMIT writes it. Before software enables the first lane of a tile it must
+write all 16 range words and all 64 port class words, and in every lane that
+it will enable write all 64 class map words (with the enable clear for
+unused classes) and commit every profile entry that an enabled class map
+word names; then it must clear STATUS. The shared range and port class
+lookups run only while some lane's pipeline is active.
 
 Field catalogue
 ~~~~~~~~~~~~~~~
