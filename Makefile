@@ -418,8 +418,9 @@ IR_CHECK ?= $(BUILD)/ir_check
 
 # The slow corner's runs take power and drop at SS, so they get their own
 # folder and skip the layout tool's solve, which is at the typical supply:
-#   make ir-report IR_TILE_RUN=$(BUILD)/signoff/kb_tile_ss_power \
-#     IR_TOP_RUN=$(BUILD)/signoff/kb_top_ss_power IR_OUT=$(BUILD)/ir_ss IR_ROUTER_OUT=
+#   make ir-report IR_TILE_RUN=$(BUILD)/signoff/kb_tile_ss \
+#     IR_TOP_RUN=$(BUILD)/signoff/kb_top_ss IR_OUT=$(BUILD)/ir_ss IR_ROUTER_OUT=
+# (revision 1.1: make r1_1-ir-report-ss)
 IR_OUT ?= $(BUILD)/ir
 IR_ROUTER_OUT ?= $(BUILD)/ir_router
 
@@ -787,6 +788,7 @@ help: help-r1_1-checks
 help-r1_1-checks:
 	@echo "make r1_1-tile-equiv, r1_1-top-equiv  each level's ECO netlist against the patched RTL"
 	@echo "make r1_1-own-checks flat timing, scan shift, four-state, floorplan, workload and slack on revision 1.1 (build/r1_1)"
+	@echo "make r1_1-top-ss-power, r1_1-ir-report-ss  revision 1.1's top power and drop at SS (after signoff-r1_1-tile-slow), and both levels' drop summed (build/r1_1/ir_ss)"
 
 # Revision 1.1's sign-off at each level, its own checks, and the drop checks
 # on both levels' runs
@@ -816,6 +818,23 @@ r1_1-ir-check:
 r1_1-ir-report:
 	$(MAKE) ir-report IR_TOP_RUN=$(R11_TOP_RUN) IR_TILE_RUN=$(R11_TILE_RUN) IR_CHECK=$(R11)/ir_check \
 	  IR_OUT=$(R11)/ir IR_ROUTER_OUT=$(R11)/ir_router
+
+# Revision 1.1 at the slow corner: the tile's slow-corner configuration whole,
+# then the top's power and drop alone at SS with each tile charged its SS
+# power, and the sum of both levels at SS (no layout-tool solve, whose supply
+# is the typical corner's)
+R11_TILE_SS_RUN := $(BUILD)/signoff/kb_tile_r1_1_slow_power
+R11_TOP_SS_RUN := $(BUILD)/signoff/kb_top_r1_1_ss_power
+.PHONY: signoff-r1_1-tile-slow r1_1-top-ss-power r1_1-ir-report-ss
+signoff-r1_1-tile-slow: $(R11_TILE)/final.gds
+	signoff run signoff/kb_tile_r1_1_slow_power.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
+
+r1_1-top-ss-power: $(R11_TOP)/final.gds
+	signoff run signoff/kb_top_r1_1_slow_power.toml --only power,ir -D tile_run=$(R11_TILE_SS_RUN) \
+	  -j $(SIGNOFF_TOP_CORES) --out $(R11_TOP_SS_RUN)
+
+r1_1-ir-report-ss:
+	$(MAKE) ir-report IR_TOP_RUN=$(R11_TOP_SS_RUN) IR_TILE_RUN=$(R11_TILE_SS_RUN) IR_OUT=$(R11)/ir_ss IR_ROUTER_OUT=
 
 # The README's picture, of revision 1.1's routed top
 .PHONY: r1_1-doc-pictures
