@@ -26,7 +26,11 @@ presented right after an acknowledge at the next edge, as the interface
 document says, where release 1.0 captures it one edge late with the inputs
 of that later edge, and a tile's read data is zero whenever its
 acknowledge is low. A requester built for release 1.0 that holds every
-field until it samples ``cfg_ack`` works with both. Revision 1.1
+field until it samples ``cfg_ack`` works with both. At the peak workload
+revision 1.1 draws 387.0 mW at TT (r36) and 317.1 mW at SS (r37), against
+release 1.0's 381.3 and 312.5 mW, and both levels' drops added at 1.25 x
+power reach 2.805 % at SS (VSS, ``u_tile4``, r37) of the 3 %, against
+release 1.0's 2.774 % below. Revision 1.1
 is signed off at both levels by whole runs and is not released yet; its
 state is in the README and in ``runs/index.rst``, and its hand-off views
 come from ``make r1_1-handoff``.

@@ -408,3 +408,16 @@ empty until a level is routed.
      - 0
      -
      - `r36 <r36_top_signoff_mended.rst>`_
+   * - r37
+     - kb_top
+     - revision 1.1's top at SS, power and drop only (partial run, no
+       sign-off): 317.1 mW, top drop VDD 1.740 %, VSS 1.738 % (limit
+       1.8 %); both levels added at 1.25 x at SS, 2.805 % at worst (VSS,
+       ``u_tile4``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r37 <r37_top_slow_corner_ir.rst>`_
