@@ -421,3 +421,15 @@ empty until a level is routed.
      -
      -
      - `r37 <r37_top_slow_corner_ir.rst>`_
+   * - r38
+     - kb_tile
+     - revision 1.1's tile whole under the release bars (not the release):
+       ``SIGNOFF PASS kb_tile_r1_1`` (29 checks, 33 min, record check equal
+       to r35's rows); CI rehearsal of ab3ee79, 23 passed
+     - 15.1
+     - 0
+     - 8.0 (FF)
+     -
+     - 0
+     -
+     - `r38 <r38_tile_release_bars.rst>`_
